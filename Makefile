@@ -97,7 +97,7 @@ $(PART_DIR)/final.odb: $(PART_DIR)/6_3_eco.md5
 	  GRT_ADJUST='$(PART_GRT_ADJUST)' RCX_RULES=$(RCX_RULES) $(PART_OPENROAD) flow/part/eco.tcl)
 	$(call run,$(PART_DIR)/logs/6_3_opens.log,$(PART_ENV) $(PART_OPENROAD_PY) flow/wire_opens.py --all $@ \
 	  --out $(PART_DIR)/6_3_opens.txt)
-$(eval $(call stamp,$(PART_DIR)/6_3_eco.md5,$(PART_DIR)/6_2_route.odb $(PART_SDC) flow/common.tcl flow/clock_rules.tcl flow/part/eco.tcl \
+$(eval $(call stamp,$(PART_DIR)/6_3_eco.md5,$(PART_DIR)/6_2_route.odb $(PART_SDC) flow/common.tcl flow/clock_rules.tcl flow/part/eco.tcl flow/eco_sizing.tcl \
   flow/wire_opens.py \
   flow/part/extract.tcl $(RCX_RULES),$(PART_ENV) $(PART_ECO_HOLD_MARGIN) $(PART_ECO_SLEW_MARGIN) $(PART_GRT_ADJUST)))
 

@@ -250,6 +250,8 @@ proc keep_clock_guides_at_pins {ports {reach 1.5}} {
   set reach [expr {round($reach * [$block getDbUnitsPerMicron])}]
   set replaced 0
   set kept 0
+  set ::clock_guides_removed {}
+  set ::clock_guides_kept {}
   foreach net [clock_network $ports] {
     if {![llength [lindex [clock_loads $net] 0]]} continue
     set pins {}
@@ -270,15 +272,45 @@ proc keep_clock_guides_at_pins {ports {reach 1.5}} {
         set x1 [expr {min([$box xMax], [$pin xMax] + $reach)}]
         set y1 [expr {min([$box yMax], [$pin yMax] + $reach)}]
         if {$x0 < $x1 && $y0 < $y1} {
-          odb::dbGuide_create $net $layer [$guide getViaLayer] [odb::new_Rect $x0 $y0 $x1 $y1] 0
+          lappend ::clock_guides_kept [odb::dbGuide_create $net $layer [$guide getViaLayer] \
+            [odb::new_Rect $x0 $y0 $x1 $y1] 0]
           incr kept
         }
       }
+      lappend ::clock_guides_removed [list $net $layer [$guide getViaLayer] [$box xMin] [$box yMin] \
+        [$box xMax] [$box yMax]]
       odb::dbGuide_destroy $guide
       incr replaced
     }
   }
   puts "clock guides below Metal4: $replaced replaced by $kept around pins"
+}
+
+# Detailed route with the clock guides trimmed to the pins. A guide set that the router cannot
+# split into its gcells stops it before it routes anything ("genGuides_split split_indices is empty
+# on Metal4", DRT-0229, seen once at the top where a Metal4 guide was joined to the rest only by
+# Metal3 guides that the trimming took). On that error the trimmed guides give way to the global
+# router's own and the route runs again; the clock-rule check then counts what that costs.
+proc route_with_clock_guides {ports args} {
+  keep_clock_guides_at_pins $ports
+  if {![catch {detailed_route {*}$args} message]} {
+    return 0
+  }
+  if {![string match *DRT-0229* $message] && ![string match {*split_indices is empty*} $message]} {
+    error $message
+  }
+  puts "clock guides: the router stopped on the trimmed guides ($message); their own guides restored"
+  foreach guide $::clock_guides_kept {
+    odb::dbGuide_destroy $guide
+  }
+  foreach entry $::clock_guides_removed {
+    lassign $entry net layer via x0 y0 x1 y1
+    odb::dbGuide_create $net $layer $via [odb::new_Rect $x0 $y0 $x1 $y1] 0
+  }
+  set ::clock_guides_kept {}
+  set ::clock_guides_removed {}
+  detailed_route {*}$args
+  return 1
 }
 
 # every net above the leaf level on the wide rule, and marked as a clock net for the router

@@ -68,3 +68,12 @@ The trial top of the previous build, whose link mux test input was balanced 0.30
 Its routed database before the slew repair had none. The repair added one cell and took the wires of two nets, and the incremental detailed route that followed wrote 25 other wide-rule nets back with a segment missing. ``clk_fifo_write_3``, for one, kept a lone point where its 162 um Metal5 segment had been (``NEW Metal5 ( 2293040 1101240 200 )`` in the DEF). The signed-off top of 6b6f0f9 had passed only because its repair changed nothing, so no incremental route ran. The partition's new hold repair showed the same: four added cells and an incremental route left 42 of its 274 wide-rule nets in pieces.
 
 Both levels' repairs on the routed database now take every signal wire and route the whole block again from its guides, which costs a full detailed route (9 minutes for the partition). ``flow/wire_opens.py`` follows each stage that routes: it joins each net's wire and pin shapes and fails the stage on any net whose pins lie in more than one piece. On the trial's database it lists the same 25 nets that sign-off found, and none on the signed-off top.
+
+Trimmed guides that the router cannot split
+-------------------------------------------
+
+A trial top (the fifth build's placement with ``sg13g2_buf_1`` kept out of repair, ``/var/cache/argus-new4``) stopped 82 s into its first detailed route::
+
+    [ERROR DRT-0229] genGuides_split split_indices is empty on Metal4.
+
+The router splits each guide at its crossings with the guides of the layers next to it and at pins; a Metal4 guide that crosses neither, and covers no pin, has nothing to split at. ``keep_clock_guides_at_pins`` had taken the Metal3 guides that joined one such Metal4 guide to the rest of its net. ``route_with_clock_guides`` in ``flow/clock_rules.tcl`` now runs every detailed route of a clock-trimmed guide set at both levels; on DRT-0229 it puts the global router's own guides back for the trimmed nets and routes again, and says so in the stage's log. On that trial's global-route database (``6_grt.odb``) the first route stopped with DRT-0229 as before, the guides were restored, and the second passed guide processing and track assignment and began detailed routing (the run was stopped there, since only the recovery was in question). A build that takes this path routes its clock nets on the untrimmed guides, so the clock-rule check counts more problems for it; none of the builds recorded here took it.

@@ -1,5 +1,6 @@
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/clock_rules.tcl
+source $::env(FLOW_DIR)/eco_sizing.tcl
 source $::env(FLOW_DIR)/part/extract.tcl
 
 set ::clock_tree_built 1
@@ -41,7 +42,17 @@ foreach inst [$block getInsts] {
 }
 # Slew and capacitance with a margin first, since sign-off's slow corner takes the extracted
 # capacitance 12 % higher than the rules give; one port buffer's input read 1.212 ns without it.
-repair_design -slew_margin $::env(PART_ECO_SLEW_MARGIN) -cap_margin $::env(PART_ECO_SLEW_MARGIN)
+# Drivers are sized up on the routed parasitics (flow/eco_sizing.tcl); repair_design, which buffers
+# new nets as if they had no wire, takes only what sizing left.
+eco_size_drivers $::env(PART_ECO_SLEW_MARGIN) 1.2 4 $build/6_3_eco_sizing.rpt
+# Only pins over the limit itself go on to repair_design. It would also split nets for their
+# fanout, which counts the router's antenna diodes (sign-off sets them aside); one such split put a
+# new sg13g2_buf_1 on the core reset at the top, which broke the slew limit once routed.
+set drv_left [llength [eco_drv_violators 0 1.2 $build/6_3_eco_sizing_left.rpt]]
+if {$drv_left} {
+  puts "eco: repair_design on $drv_left pins over the limit after sizing"
+  repair_design -slew_margin $::env(PART_ECO_SLEW_MARGIN) -cap_margin $::env(PART_ECO_SLEW_MARGIN)
+}
 unset_dont_use [get_lib_cells */sg13g2_dlygate4sd*_1]
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $::env(PART_ECO_HOLD_MARGIN) -verbose
@@ -94,8 +105,7 @@ if {[dict size $nets]} {
       odb::dbWire_destroy [$net getWire]
     }
   }
-  keep_clock_guides_at_pins core_clk
-  detailed_route {*}$route_args
+  route_with_clock_guides core_clk {*}$route_args
 }
 
 # antennas on the nets routed again

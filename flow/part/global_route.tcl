@@ -17,6 +17,60 @@ foreach {layer adjustment} $::env(GRT_ADJUST) {
 separate_clock_leaves core_clk
 assign_clock_rule core_clk clock_2w2s
 
+# A net into two macros, such as the write address of both derandomizer SRAMs, ran some 357 um of
+# Metal4 between their facing pin rows and charged the macros' input gates from Metal4 with no
+# diode joined below it (ratio 230.7 by the strict antenna deck, limit 220). Each macro gets a
+# buffer of its own on such a net, beside its pins and outside the halo, so that the long wire ends
+# on the buffers' inputs, where the antenna repair joins its diodes.
+proc split_macro_nets {buffer halo} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set count 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] eq "CLOCK"} continue
+    set by_macro [dict create]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      if {![[[$iterm getInst] getMaster] isBlock]} continue
+      dict lappend by_macro [[$iterm getInst] getName] $iterm
+    }
+    if {[dict size $by_macro] < 2} continue
+    set name [$net getName]
+    dict for {macro iterms} $by_macro {
+      set box [[$block findInst $macro] getBBox]
+      set xs 0
+      set ys 0
+      set pins {}
+      foreach iterm $iterms {
+        set b [$iterm getBBox]
+        set xs [expr {$xs + ([$b xMin] + [$b xMax]) / 2.0}]
+        set ys [expr {$ys + ([$b yMin] + [$b yMax]) / 2.0}]
+        set mterm [[$iterm getMTerm] getName]
+        foreach p [get_pins -of_objects [get_cells $macro]] {
+          if {[get_property $p lib_pin_name] eq $mterm} {
+            lappend pins $p
+            set stanet [get_nets -of_objects $p]
+          }
+        }
+      }
+      set x [expr {$xs / [llength $iterms] / $dbu}]
+      set y [expr {$ys / [llength $iterms] / $dbu}]
+      if {$y - [$box yMin] / double($dbu) < [$box yMax] / double($dbu) - $y} {
+        set y [expr {[$box yMin] / double($dbu) - $halo - 2.0}]
+      } else {
+        set y [expr {[$box yMax] / double($dbu) + $halo + 2.0}]
+      }
+      insert_buffer -buffer_cell $buffer -net $stanet -load_pins $pins -location [list $x $y] \
+        -buffer_name macro_feed_$count -net_name macro_feed_net_$count
+      puts "macro feed $count: $name into $macro ([llength $iterms] pins) at [format {%.1f %.1f} $x $y]"
+      incr count
+    }
+  }
+  puts "macro feeds: $count buffers"
+  return $count
+}
+split_macro_nets sg13g2_buf_2 $::env(PART_HALO)
+
 # a diode beside the first gate of every input, since the top sees no gate behind the abstract's
 # pins and its wires would charge these gates unchecked
 set diodes 0

@@ -14,8 +14,7 @@ check_placement -verbose
 
 set_routing_layers -signal $::env(MIN_LAYER)-$::env(MAX_LAYER) -clock Metal4-$::env(MAX_LAYER)
 set route_args [list -output_drc $build/6_2_route_drc.rpt -drc_report_iter_step 10 -verbose 1]
-keep_clock_guides_at_pins core_clk
-detailed_route {*}$route_args
+route_with_clock_guides core_clk {*}$route_args
 
 # antennas left by the router: the fill gives way to diodes and the changed nets are routed again
 set rounds 0

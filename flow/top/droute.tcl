@@ -14,8 +14,7 @@ check_placement -verbose
 
 # the router may use Metal1 as well
 set_routing_layers -signal Metal1-$::env(MAX_LAYER) -clock $::env(TOP_CLOCK_LAYERS)
-keep_clock_guides_at_pins {core_clk link_clk}
-detailed_route -output_drc $build/6_2_route_drc.rpt -verbose 1
+route_with_clock_guides {core_clk link_clk} -output_drc $build/6_2_route_drc.rpt -verbose 1
 
 # antennas that the router left; each round of diodes costs another incremental route
 for {set round 1} {$round <= $::env(TOP_ANTENNA_ROUNDS)} {incr round} {

@@ -1,5 +1,6 @@
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/clock_rules.tcl
+source $::env(FLOW_DIR)/eco_sizing.tcl
 
 open_stage $build/6_route.odb slow
 set_wire_rc -clock -layers {Metal4 Metal5}
@@ -26,7 +27,9 @@ proc snapshot {} {
 
 # Slew and capacitance repair with a margin, since sign-off's slow corner takes the extracted
 # capacitance 12 % higher than the rules give. test_mode and scan_en are freed for it, since repair
-# leaves the nets that case analysis holds alone.
+# leaves the nets that case analysis holds alone. Drivers are sized up on the routed parasitics
+# first (flow/eco_sizing.tcl); repair_design, which buffers new nets as if they had no wire, takes
+# only what sizing left.
 remove_fillers
 set before [snapshot]
 global_route -start_incremental
@@ -41,11 +44,21 @@ foreach inst [$block getInsts] {
   }
 }
 unset_case_analysis [get_ports {test_mode scan_en}]
-repair_design -slew_margin $::env(TOP_ECO_MARGIN) -cap_margin $::env(TOP_ECO_MARGIN)
+eco_size_drivers $::env(TOP_ECO_MARGIN) 1.2 4 $build/8_eco_sizing.rpt
+# Only pins over the limit itself go on to repair_design. It would also split nets for their
+# fanout, which counts the router's antenna diodes (sign-off sets them aside); one such split put a
+# new sg13g2_buf_1 on the core reset at the top, which broke the slew limit once routed.
+set drv_left [llength [eco_drv_violators 0 1.2 $build/8_eco_sizing_left.rpt]]
+if {$drv_left} {
+  puts "eco: repair_design on $drv_left pins over the limit after sizing"
+  repair_design -slew_margin $::env(TOP_ECO_MARGIN) -cap_margin $::env(TOP_ECO_MARGIN)
+}
 set_case_analysis 0 [get_ports {test_mode scan_en}]
 
-# setup on the routed wires, where the resets' long nets into the partitions first show their delay
-repair_timing -setup -setup_margin 0.05 -repair_tns 100
+# setup on the routed wires, where the resets' long nets into the partitions first show their delay;
+# by sizing and pin swaps only, for the same reason
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffering -skip_gate_cloning \
+  -skip_buffer_removal
 foreach inst $locked {
   set state [list [$inst getLocation] [[$inst getMaster] getName]]
   if {[dict get $before [$inst getName]] ne $state} {
@@ -89,8 +102,7 @@ if {[dict size $nets]} {
       odb::dbWire_destroy [$net getWire]
     }
   }
-  keep_clock_guides_at_pins {core_clk link_clk}
-  detailed_route -output_drc $build/8_eco_drc.rpt -verbose 1
+  route_with_clock_guides {core_clk link_clk} -output_drc $build/8_eco_drc.rpt -verbose 1
 }
 filler_placement $::env(TOP_FILL_CELLS)
 global_connect

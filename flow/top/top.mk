@@ -213,7 +213,7 @@ $(TOP_DIR)/final.odb: $(TOP_DIR)/8_eco.md5
 	$(call run,$(TOP_DIR)/logs/8_4_shift.log,CORNER=fast STAGE_IN=final STAGE_OUT=final REPAIR= PARASITICS=extracted \
 	  $(TOP_REPAIR_SHIFT))
 $(eval $(call stamp,$(TOP_DIR)/8_eco.md5,$(TOP_DIR)/6_route.odb $(TOP_SDC) $(TOP_SHIFT_SDC) $(RCX_RULES) flow/common.tcl \
-  flow/clock_rules.tcl flow/top/eco.tcl flow/top/repair.tcl flow/top/clocks.tcl flow/wire_opens.py,$(TOP_ENV) $(TOP_ROUTE_SETTINGS) \
+  flow/clock_rules.tcl flow/top/eco.tcl flow/eco_sizing.tcl flow/top/repair.tcl flow/top/clocks.tcl flow/wire_opens.py,$(TOP_ENV) $(TOP_ROUTE_SETTINGS) \
   $(TOP_CTS_SETTINGS) $(TOP_ECO_MARGIN)))
 
 # 7 stream, from the database after the last stage
