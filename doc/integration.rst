@@ -530,7 +530,7 @@ The block has filler cells but no metal fill. The chip's fill must cover the blo
 Antennas
 ~~~~~~~~
 
-The block's own figures from the stricter antenna deck are listed in the run record "Antennas by the stricter deck". In the partition that deck finds six gate areas with ratios from 203.0 to 209.9, all at pins of the derandomizer SRAMs and under its limit of 220. The block's checks see only its own wires. The chip's wires to the block's input pins add to the ratios of the gates behind them, so the chip's antenna check must run on the merged layout.
+The block's own figures from the stricter antenna deck are listed in the run record "Antennas by the stricter deck". In the partition that deck finds two gate areas at 211.3, at pins of the lower derandomizer SRAM, and at the top two at 205.4 at the output FIFO's lower SRAM, all under its limit of 220. The block's checks see only its own wires. The chip's wires to the block's input pins add to the ratios of the gates behind them, so the chip's antenna check must run on the merged layout.
 
 Serializer keep-outs
 ~~~~~~~~~~~~~~~~~~~~

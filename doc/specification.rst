@@ -387,7 +387,7 @@ The rules below hold at both levels. Each is measured either by a check of the s
      - the sign-off ``electrical`` check at each level, and ``make check-clock-tree`` across the hierarchy
    * - antenna ratio
      - 200, and up to 220 where only the stricter deck finds it
-     - antenna repair in the flow, and diodes at the partition's inputs
+     - antenna repair in the flow, diodes at the partition's inputs, and a buffer for each macro on a net into two macros, beside that macro's pins
      - the sign-off ``antenna`` and ``drc`` checks, and ``make check-antenna``
 
 The stricter deck is a run-time copy of the kit's antenna deck that counts a diode only on the layers up to the one that joins it. The kit's deck counts a diode that only a higher metal joins, which leaves gates unprotected while their net is built.

@@ -77,3 +77,12 @@ A trial top (the fifth build's placement with ``sg13g2_buf_1`` kept out of repai
     [ERROR DRT-0229] genGuides_split split_indices is empty on Metal4.
 
 The router splits each guide at its crossings with the guides of the layers next to it and at pins; a Metal4 guide that crosses neither, and covers no pin, has nothing to split at. ``keep_clock_guides_at_pins`` had taken the Metal3 guides that joined one such Metal4 guide to the rest of its net. ``route_with_clock_guides`` in ``flow/clock_rules.tcl`` now runs every detailed route of a clock-trimmed guide set at both levels; on DRT-0229 it puts the global router's own guides back for the trimmed nets and routes again, and says so in the stage's log. On that trial's global-route database (``6_grt.odb``) the first route stopped with DRT-0229 as before, the guides were restored, and the second passed guide processing and track assignment and began detailed routing (the run was stopped there, since only the recovery was in question). A build that takes this path routes its clock nets on the untrimmed guides, so the clock-rule check counts more problems for it; none of the builds recorded here took it.
+
+Further attempt: a wide rule on Metal2 and Metal3 as well
+---------------------------------------------------------
+
+The remaining problems are short hops. On the top of the clean build of 2c22f2b, ``clk_band_delay3`` joins two adjacent delay buffers by a 9.1 um Metal3 wire between their via stacks, although the global router's guides for it are Metal4 at each pin and Metal5 across, and its Metal3 guides cover only 2.6 um around each pin: the detailed router left the guides because the straight Metal3 hop costs less than two via stacks and a wide Metal5 wire. ``clknet_4_15_0_clk_column_2`` jogs 6.7 um on Metal3 from its pin to the Metal4 track where its wide wire fits.
+
+To make such hops costly, a trial gave the rule three times the width and spacing on Metal2 and Metal3 too (the check accepts the extra entries) and rebuilt the partition from the tree on (``/var/cache/argus-p2``, the flow of 252204d). It routed with no marker, and the check on its routed database found 29 problems on 23 nets, against 34 on 25 on the final database of the same flow without the entries (each routed in full from its guides): the router tapers a rule's wires to the default width near pins, where these hops lie, so the wide entries do not reach them. The trial was not kept.
+
+Four attempts have not brought either level to 0 (mixed nets and the clock pin's layer; trimmed guides; tree cells out of the strap columns; wide entries on the lower layers). The item stays open with the final build's figures; what limits it is that the detailed router has no per-net layer range and may leave its guides.

@@ -52,3 +52,17 @@ Results
      - +0.049 ns after the hold repair
 
 The first two rows were run on the layouts of 6b6f0f9 with the SDCs at the 1.113 derate; the last row is the rebuilt partition's own reports (``6_2_route.rpt`` and ``6_3_eco.rpt``).
+
+Final build
+-----------
+
+In the clean build of 2c22f2b the flat check failed on setup (-0.377 ns at the slow corner in func) on the core reset into ``u_part1``'s clock gates and registers, the same path that failed the top's sign-off (``top_backend.rst``, "The reset tree's cause"). With the routed-database repair sizing drivers instead of buffering new nets blind, ``make check-flat-timing`` in the ``make signoff SIGNOFF_ARGS=--record`` run from a clean clone of 4e25cc7 gave::
+
+    run                 setup ns   hold ns
+    top func slow          0.472     0.212
+    top func fast          2.887     0.059
+    top shift slow        17.176     0.193
+    top shift fast        18.703     0.044
+    PASS timing in 4 runs: top func slow, top func fast, top shift slow, top shift fast
+
+The flat worst setup, +0.472 ns, is the partition's own worst path (sign-off of ``fex_part`` reads +0.472 ns); the worst flat hold, +0.044 ns in shift at the fast corner, equals the top's sign-off figure (+0.0437 ns).

@@ -151,3 +151,27 @@ The partition was rebuilt at 1237 x 800 um by the same clean ``make signoff`` of
    * - strict antenna deck (own check)
      - 4 gate areas over 220 (258.7, 244.4)
      - 4 gate areas over 220 (230.7, 222.9), 4 from 203 to 207
+
+Build of 4e25cc7
+----------------
+
+The partition was rebuilt in the ``make signoff SIGNOFF_ARGS=--record`` run from a clean clone of 4e25cc7. Two changes reached it: a buffer for each macro on the 17 nets into two macros (34 buffers, placed before global route; ``antenna.rst``), and the repair on the routed database, which now sizes drivers up on the extracted parasitics and calls ``repair_design`` only for pins still over the limit (three drivers sized, no buffer added, 3 hold buffers). Sign-off gave SIGNOFF PASS with 28 checks, and the strict antenna deck no gate over 220 (211.3 at most, two gate areas).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - clean build of 2c22f2b
+     - build of 4e25cc7
+   * - setup, hold (sign-off)
+     - +0.492 ns, +0.049 ns
+     - +0.472 ns, +0.052 ns
+   * - placed cells, cell area
+     - 18,930, 355,171 um2
+     - 18,966, 355,495 um2
+   * - strict antenna deck, worst ratio
+     - 230.7
+     - 211.3
+   * - clock routing rule (own check)
+     - 30 problems on 23 nets
+     - 34 problems on 25 nets

@@ -216,5 +216,45 @@ Each row is one run of a level's flow or of its sign-off, on 4 threads. Setup WN
      -
      -
      - ``top_backend.rst``
+   * - top: routed-database repair by sizing, on the clean build's routed top (``/var/cache/argus-clean3``)
+     - 252204d
+     - sign-off, FAIL only on the two pending rows (nothing failing under them) and record
+     - +0.973
+     - 0
+     - +0.016
+     - 0
+     - 0
+     - 371,689
+     - ``top_backend.rst``
+   * - partition: a buffer per macro on nets into two macros, from the tree on (``/var/cache/argus-p2``)
+     - 252204d
+     - sign-off, SIGNOFF PASS (29 checks); strict antenna 211.3
+     - +0.472
+     - 0
+     - +0.052
+     - 0
+     - 0
+     - 355,495
+     - ``antenna.rst``
+   * - partition trial, rule also three times wide on Metal2 and Metal3 (``/var/cache/argus-p2``)
+     - flow change not committed
+     - detailed route; clock rule 29 problems, not kept
+     -
+     -
+     -
+     - 0
+     - 0
+     -
+     - ``clock_rule.rst``
+   * - ``make signoff SIGNOFF_ARGS=--record`` from a clean clone
+     - 4e25cc7
+     - both levels SIGNOFF PASS; own checks all pass but the clock rule (34 and 72 problems)
+     - +0.472, +0.861
+     - 0, 0
+     - +0.052, +0.044
+     - 0
+     - 0
+     - 355,495, 372,141
+     - ``top_backend.rst``, ``part_backend.rst``, ``final_paths.rst``
 
 ``signoff.csv`` holds the figures of the last recorded sign-off run of each level.

@@ -194,3 +194,81 @@ A trial that kept ``sg13g2_buf_1`` out of the top's repair stopped in its first 
    * - die area
      - 7,162,800 um2
      - 6,842,760 um2
+
+The reset tree's cause, found after that run
+--------------------------------------------
+
+The repair on the routed database reads the extracted parasitics and no estimate. Its log says so twice::
+
+    [WARNING EST-0027] no estimated parasitics. Using wire load models.
+    [INFO RSZ-0034] Found 10 slew violations.
+    [INFO RSZ-0035] Found 1 fanout violations.
+    [INFO RSZ-0038] Inserted 4 buffers in 4 nets.
+
+A net that repair creates therefore has no wire in its view. The fanout miss was the core reset itself: ``_17854_/Y`` drives five buffers and four antenna diodes that the router stage had added, nine loads against the Liberty's limit of 8 (sign-off sets diodes aside and counts five). Repair split eight of them onto a new ``sg13g2_buf_1``, ``fanout9061``, sized for pins alone; once routed, its net had 222 fF, 1.40 ns of slew, and the reset reached ``u_part1/rst_n`` 1.3 ns later. Wire length was not the cause: the net did not exist before the repair.
+
+The repair on the routed database now sizes drivers up and adds no net (``flow/eco_sizing.tcl``): each driver of a pin within 20 % of the slew or capacitance limit goes one drive step up, up to four rounds, on the extracted parasitics, which stay valid since no wire changes. ``repair_design`` runs only on pins still over the limit itself, and setup repair there sizes and swaps pins only (``-skip_buffering -skip_gate_cloning -skip_buffer_removal``). The partition's repair on its routed database does the same.
+
+On the clean build's routed top (its partition unchanged), the new stage sized seven drivers (``fanout9031`` and ``place6675`` from ``sg13g2_buf_1`` to ``_2``, three inverters, a NAND and one register), left two pins within the margin (1.09 and 0.99 ns, below the limit, on drivers with no larger size in the library), added no cell, and routed the block again. ``signoff run signoff/fex_top.toml`` on it (``/var/cache/so-top1``) passed every check but ``record`` and the two pending rows, which it reported with "nothing fails under the pending row": setup +0.973 ns, hold +0.016 ns, no slew miss. The rows were removed at commit 4e25cc7.
+
+.. list-table::
+   :header-rows: 1
+
+   * - routed top, slow corner
+     - fifth build (2c22f2b)
+     - same layout, new ECO stage
+   * - cells added by the ECO
+     - 4 buffers (``fanout9061`` on the reset)
+     - 0 (7 drivers sized up)
+   * - setup, sign-off
+     - -0.071 ns (``u_part1/rst_n``)
+     - +0.973 ns
+   * - worst slew, sign-off
+     - 1.413 ns (9 pins over 1.2)
+     - under 1.2 ns
+   * - hold, sign-off
+     - +0.012 ns
+     - +0.016 ns
+
+Sixth build: clean clone of 4e25cc7
+-----------------------------------
+
+``make signoff SIGNOFF_ARGS=--record`` ran from a clean clone of commit 4e25cc7 with an empty build folder (about 1 hour 45 minutes on 4 threads). The partition carries a buffer per macro on its nets into two macros (``antenna.rst``); its placement and global route are those of the fifth build. The top's detailed route needed no restored guides, and its repair on the routed database sized three drivers (an inverter, ``fanout9057`` from ``sg13g2_buf_1`` to ``_2``, another inverter) and added no cell. Both levels signed off::
+
+    SIGNOFF PASS fex_part: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS fex_top: 29 passed; not applicable: lock, frozen, rebuilt, faults, record
+
+``lock`` is not applicable in a clone outside the project's place; ``signoff run --only lock`` on both levels in the project's own checkout passed. ``record`` is not applicable while the run writes the record.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - fifth build (2c22f2b)
+     - sixth build (4e25cc7)
+   * - sign-off
+     - FAIL on slack and electrical
+     - PASS, 29 checks
+   * - setup, hold (sign-off)
+     - -0.071 ns, +0.012 ns
+     - +0.861 ns, +0.044 ns
+   * - worst data slew
+     - 1.413 ns
+     - under 1.2 ns (no miss)
+   * - flat setup, hold (own check)
+     - -0.377 ns, +0.012 ns
+     - +0.472 ns, +0.044 ns
+   * - skew across the hierarchy, func and shift (own check)
+     - 0.428 ns
+     - 0.425 ns
+   * - clock routing rule (own check)
+     - 57 problems on 36 nets
+     - 72 problems on 49 nets
+   * - strict antenna deck, top's own gates
+     - 206.8
+     - 205.4
+   * - IR drop, top share
+     - 0.273 %
+     - 0.274 %
+
+The clock-rule count moved with the route (the checks' nets and problems are listed in ``clock_rule.rst``); it is the one own check that fails. The worst paths are in ``final_paths.rst``.
