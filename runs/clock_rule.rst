@@ -86,3 +86,5 @@ The remaining problems are short hops. On the top of the clean build of 2c22f2b,
 To make such hops costly, a trial gave the rule three times the width and spacing on Metal2 and Metal3 too (the check accepts the extra entries) and rebuilt the partition from the tree on (``/var/cache/argus-p2``, the flow of 252204d). It routed with no marker, and the check on its routed database found 29 problems on 23 nets, against 34 on 25 on the final database of the same flow without the entries (each routed in full from its guides): the router tapers a rule's wires to the default width near pins, where these hops lie, so the wide entries do not reach them. The trial was not kept.
 
 Four attempts have not brought either level to 0 (mixed nets and the clock pin's layer; trimmed guides; tree cells out of the strap columns; wide entries on the lower layers). The item stays open with the final build's figures; what limits it is that the detailed router has no per-net layer range and may leave its guides.
+
+In the final clean build (``make signoff`` from a clean clone of 4e25cc7) the check found 34 problems on 25 of the partition's 274 nets above the leaf level (24 with a segment over 3 um, 10 over 3 um a pin in total) and 72 on 49 of the top's 261 (45, 23, and the 4 tapered partition clock pins); no route there took the DRT-0229 recovery.
