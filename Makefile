@@ -90,16 +90,27 @@ $(eval $(call stamp,$(PART_DIR)/6_2_route.md5,$(PART_DIR)/6_1_grt.odb $(PART_SDC
 # across the hierarchy needs
 PART_ECO_HOLD_MARGIN := 0.05
 PART_ECO_SLEW_MARGIN := 20
+PART_FILL_CELLS := sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+# clock nets above the leaf level routed again on Metal4 and Metal5 (flow/clock_reroute.py)
+PART_CLOCK_REROUTE = --ports core_clk --signal-layers $(MIN_LAYER)-$(MAX_LAYER) --diode sg13g2_antennanp \
+  --fillers '$(PART_FILL_CELLS)' --threads $(THREADS) --report $(PART_DIR)/6_4_clock.rpt
 
 $(PART_DIR)/final.odb: $(PART_DIR)/6_3_eco.md5
 	$(call run,$(PART_DIR)/logs/6_3_eco.log,$(PART_ENV) PART_ECO_HOLD_MARGIN=$(PART_ECO_HOLD_MARGIN) \
 	  PART_ECO_SLEW_MARGIN=$(PART_ECO_SLEW_MARGIN) \
 	  GRT_ADJUST='$(PART_GRT_ADJUST)' RCX_RULES=$(RCX_RULES) $(PART_OPENROAD) flow/part/eco.tcl)
+	$(call run,$(PART_DIR)/logs/6_4_clock_first.log,$(PART_OPENROAD_PY) flow/clock_reroute.py --step first \
+	  --odb $@ --out $(PART_DIR)/6_4_clock_first.odb $(PART_CLOCK_REROUTE))
+	$(call run,$(PART_DIR)/logs/6_4_clock_second.log,$(PART_OPENROAD_PY) flow/clock_reroute.py --step second \
+	  --odb $(PART_DIR)/6_4_clock_first.odb --out $@.tmp --def-out $(PART_DIR)/final.def.tmp $(PART_CLOCK_REROUTE))
+	@mv $(PART_DIR)/final.def.tmp $(PART_DIR)/final.def
+	@mv $@.tmp $@
 	$(call run,$(PART_DIR)/logs/6_3_opens.log,$(PART_ENV) $(PART_OPENROAD_PY) flow/wire_opens.py --all $@ \
 	  --out $(PART_DIR)/6_3_opens.txt)
 $(eval $(call stamp,$(PART_DIR)/6_3_eco.md5,$(PART_DIR)/6_2_route.odb $(PART_SDC) flow/common.tcl flow/clock_rules.tcl flow/part/eco.tcl flow/eco_sizing.tcl \
-  flow/wire_opens.py \
-  flow/part/extract.tcl $(RCX_RULES),$(PART_ENV) $(PART_ECO_HOLD_MARGIN) $(PART_ECO_SLEW_MARGIN) $(PART_GRT_ADJUST)))
+  flow/wire_opens.py flow/clock_reroute.py \
+  flow/part/extract.tcl $(RCX_RULES),$(PART_ENV) $(PART_ECO_HOLD_MARGIN) $(PART_ECO_SLEW_MARGIN) $(PART_GRT_ADJUST) \
+  $(PART_FILL_CELLS)))
 
 # SRAM clock and hold report, and the layout picture
 $(PART_DIR)/final_sram.rpt: $(PART_DIR)/6_3_report.md5

@@ -197,13 +197,24 @@ $(eval $(call stamp,$(TOP_DIR)/6_route.md5,$(TOP_DIR)/6_grt.odb $(TOP_SDC) flow/
   flow/wire_opens.py,\
   $(TOP_ENV) $(TOP_ROUTE_SETTINGS)))
 
-# 8 slew and capacitance on the extracted wires, then timing at each corner and in the shift mode
+# 8 slew and capacitance on the extracted wires, the clock nets above the leaf level routed again on
+# Metal4 and Metal5 (flow/clock_reroute.py), then timing at each corner and in the shift mode
 TOP_ECO_MARGIN := 20
+TOP_CLOCK_REROUTE = --ports 'core_clk link_clk' --signal-layers Metal1-$(MAX_LAYER) --clock-layers $(TOP_CLOCK_LAYERS) \
+  --diode $(TOP_DIODE) --fillers '$(TOP_FILL_CELLS)' --antenna-iterations 5 --antenna-rounds $(TOP_ANTENNA_ROUNDS) \
+  --legalize --threads $(THREADS) --report $(TOP_DIR)/8_1_clock.rpt
 $(TOP_DIR)/final.odb: $(TOP_DIR)/8_eco.md5
 	$(call run,$(TOP_DIR)/logs/8_0_slow.log,CORNER=slow STAGE_IN=6_route STAGE_OUT=6_route REPAIR= \
 	  PARASITICS=extracted $(TOP_REPAIR))
 	$(call run,$(TOP_DIR)/logs/8_1_eco.log,$(TOP_ENV) $(TOP_ROUTE_SETTINGS) TOP_ECO_MARGIN=$(TOP_ECO_MARGIN) \
 	  QT_QPA_PLATFORM=offscreen $(TOP_OPENROAD) flow/top/eco.tcl)
+	$(call run,$(TOP_DIR)/logs/8_1_clock_first.log,$(TOP_OPENROAD_PY) flow/clock_reroute.py --step first \
+	  --odb $(TOP_DIR)/final.odb --out $(TOP_DIR)/8_1_clock_first.odb $(TOP_CLOCK_REROUTE))
+	$(call run,$(TOP_DIR)/logs/8_1_clock_second.log,$(TOP_OPENROAD_PY) flow/clock_reroute.py --step second \
+	  --odb $(TOP_DIR)/8_1_clock_first.odb --out $(TOP_DIR)/final.odb.tmp --def-out $(TOP_DIR)/final.def.tmp \
+	  $(TOP_CLOCK_REROUTE))
+	@mv $(TOP_DIR)/final.def.tmp $(TOP_DIR)/final.def
+	@mv $(TOP_DIR)/final.odb.tmp $(TOP_DIR)/final.odb
 	$(call run,$(TOP_DIR)/logs/8_1_opens.log,$(TOP_ENV) $(TOP_OPENROAD_PY) flow/wire_opens.py $(TOP_DIR)/final.odb \
 	  --out $(TOP_DIR)/8_1_opens.txt)
 	$(call run,$(TOP_DIR)/logs/8_2_slow.log,CORNER=slow STAGE_IN=final STAGE_OUT=final REPAIR= PARASITICS=extracted \
@@ -213,7 +224,8 @@ $(TOP_DIR)/final.odb: $(TOP_DIR)/8_eco.md5
 	$(call run,$(TOP_DIR)/logs/8_4_shift.log,CORNER=fast STAGE_IN=final STAGE_OUT=final REPAIR= PARASITICS=extracted \
 	  $(TOP_REPAIR_SHIFT))
 $(eval $(call stamp,$(TOP_DIR)/8_eco.md5,$(TOP_DIR)/6_route.odb $(TOP_SDC) $(TOP_SHIFT_SDC) $(RCX_RULES) flow/common.tcl \
-  flow/clock_rules.tcl flow/top/eco.tcl flow/eco_sizing.tcl flow/top/repair.tcl flow/top/clocks.tcl flow/wire_opens.py,$(TOP_ENV) $(TOP_ROUTE_SETTINGS) \
+  flow/clock_rules.tcl flow/top/eco.tcl flow/eco_sizing.tcl flow/top/repair.tcl flow/top/clocks.tcl flow/wire_opens.py \
+  flow/clock_reroute.py,$(TOP_ENV) $(TOP_ROUTE_SETTINGS) \
   $(TOP_CTS_SETTINGS) $(TOP_ECO_MARGIN)))
 
 # 7 stream, from the database after the last stage

@@ -1,0 +1,432 @@
+"""Clock nets above the leaf level routed again on Metal4 and Metal5, each pin reached by a via stack.
+
+The detailed router has one layer range for all clock nets and takes short Metal2 and Metal3 hops
+off its guides between nearby pins of a tree net, which the clock routing rule does not allow. This
+step runs on the routed database, after the last routing of the stage before it:
+
+1. Every other routed net is held: its wire is set aside, and its shapes stand in as special wiring,
+   which the router reads as fixed. The tree nets above the leaf level lose their wires and are routed
+   again with Metal4 and Metal5 as the only routing layers, so that the router reaches each pin by a
+   via stack and runs no wire below Metal4. A few iterations suffice, since the held nets cannot give
+   way; the markers left are between a tree net and a held net.
+2. The tree nets are held in turn, their Metal4 and Metal5 wires widened by the extra spacing of their
+   rule, so that the other nets keep the rule's spacing from them, and the router clears the markers
+   left by moving the other nets.
+
+Pin access points stored by earlier routing are cleared before each pass, since the router stops
+with a segmentation fault writing access points back otherwise (seen in the first trial).
+"""
+import argparse
+import os
+import sys
+import time
+
+import odb
+from openroad import Design, Tech
+
+TRUNK_LAYERS = ("Metal4", "Metal5")
+
+parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+parser.add_argument("--step", choices=("first", "second"), required=True,
+                    help="first: the tree nets routed again; second: the other nets give way, and antennas")
+parser.add_argument("--odb", required=True, help="routed database")
+parser.add_argument("--out", required=True, help="database to write")
+parser.add_argument("--def-out", help="DEF to write as well")
+parser.add_argument("--ports", required=True, help="clock ports, separated by spaces")
+parser.add_argument("--signal-layers", required=True, help="signal routing layers, as Metal2-Metal5")
+parser.add_argument("--clock-layers", default="Metal4-Metal5", help="clock routing layers")
+parser.add_argument("--first-iterations", type=int, default=2,
+                    help="router iterations of the first pass, whose markers the second pass clears")
+parser.add_argument("--diode", required=True, help="antenna diode cell")
+parser.add_argument("--fillers", required=True, help="filler cells, separated by spaces")
+parser.add_argument("--antenna-iterations", type=int, default=1, help="repair_antennas -iterations")
+parser.add_argument("--antenna-rounds", type=int, default=3)
+parser.add_argument("--legalize", action="store_true", help="legalise the diodes after each repair")
+parser.add_argument("--flow-dir", default="flow")
+parser.add_argument("--threads", type=int, required=True)
+parser.add_argument("--report", required=True)
+options = parser.parse_args()
+
+tech = Tech()
+design = Design(tech)
+design.readDb(options.odb)
+block = design.getBlock()
+dbu = block.getDbUnitsPerMicron()
+
+
+def tcl(command):
+    """Runs a Tcl command and stops on its error, which evalTclString only prints."""
+    if design.evalTclString("catch {%s} ::clock_reroute_result" % command) != "0":
+        sys.exit(f"clock reroute: {command.split()[0]} failed: {design.evalTclString('set ::clock_reroute_result')}")
+    return design.evalTclString("set ::clock_reroute_result")
+
+
+tcl(f"set_thread_count {options.threads}")
+tcl(f"source {options.flow_dir}/clock_rules.tcl")
+names = tcl("set names {}; foreach net [clock_network {%s}] "
+            "{if {[llength [lindex [clock_loads $net] 0]]} {lappend names [$net getName]}}; join $names \\n"
+            % options.ports).split("\n")
+trees = [block.findNet(name) for name in names if name]
+if not trees:
+    sys.exit(f"clock reroute: no tree nets above the leaf level from {options.ports}")
+tree_names = {net.getName() for net in trees}
+
+
+def wire_shapes(net):
+    """Shapes of a net's wire: ('via', via, x, y) and ('rect', layer, x0, y0, x1, y1)."""
+    shapes = []
+    path_iterator = odb.dbWirePathItr()
+    path_iterator.begin(net.getWire())
+    path = odb.dbWirePath()
+    path_shape = odb.dbWirePathShape()
+    while path_iterator.getNextPath(path):
+        while path_iterator.getNextShape(path_shape):
+            shape = path_shape.shape
+            if shape.isVia():
+                via = shape.getTechVia() or shape.getVia()
+                shapes.append(("via", via, path_shape.point.getX(), path_shape.point.getY()))
+            else:
+                box = shape.getBox()
+                shapes.append(("rect", shape.getTechLayer(), box.xMin(), box.yMin(), box.xMax(), box.yMax()))
+    return shapes
+
+
+def layer_lengths(nets):
+    """Wire length in um by layer, from each rectangle's longer side."""
+    lengths = {}
+    for net in nets:
+        if net.getWire() is None:
+            continue
+        for shape in wire_shapes(net):
+            if shape[0] == "rect":
+                name = shape[1].getName()
+                lengths[name] = lengths.get(name, 0) + max(shape[4] - shape[2], shape[5] - shape[3]) / dbu
+    return lengths
+
+
+def hold(nets, widen_rule_spacing=False):
+    """Sets each net's wire and guides aside and puts its shapes in as special wiring."""
+    held = []
+    for net in nets:
+        rule = net.getNonDefaultRule()
+        swire = odb.dbSWire_create(net, "ROUTED")
+        for shape in wire_shapes(net):
+            if shape[0] == "via":
+                odb.dbSBox_create(swire, shape[1], shape[2], shape[3], "COREWIRE")
+                continue
+            layer = shape[1]
+            x0, y0, x1, y1 = shape[2:]
+            if widen_rule_spacing and layer.getName() in TRUNK_LAYERS and rule is not None:
+                layer_rule = rule.getLayerRule(layer)
+                if layer_rule is not None:
+                    extra = max(0, layer_rule.getSpacing() - layer.getSpacing())
+                    x0, y0, x1, y1 = x0 - extra, y0 - extra, x1 + extra, y1 + extra
+            # the router reads a special wire from its centre line, which needs one even side
+            if (x1 - x0) % 2 and (y1 - y0) % 2:
+                x1 += 1
+            odb.dbSBox_create(swire, layer, x0, y0, x1, y1, "COREWIRE")
+        guides = [(guide.getLayer(), guide.getViaLayer(), guide.getBox(), guide.isCongested(),
+                   guide.isConnectedToTerm(), guide.isJumper()) for guide in net.getGuides()]
+        net.clearGuides()
+        wire = net.getWire()
+        wire.detach()
+        net.setSpecial()
+        held.append((net, wire, guides))
+    return held
+
+
+def release(held):
+    """Undoes hold: the special wiring goes, the wire and guides come back."""
+    for net, wire, guides in held:
+        for swire in list(net.getSWires()):
+            odb.dbSWire_destroy(swire)
+        net.clearSpecial()
+        if net.getWire() is not None:
+            sys.exit(f"clock reroute: the router wired the held net {net.getName()}")
+        wire.attach(net)
+        for layer, via_layer, box, congested, to_term, jumper in guides:
+            guide = odb.dbGuide_create(net, layer, via_layer, box, congested)
+            guide.setIsConnectedToTerm(to_term)
+            guide.setIsJumper(jumper)
+
+
+# Router tapers. The router narrows a tree net to the default width within three pitches of an
+# instance pin; at a partition's clock pin that leaves 1 to 2 um of narrow Metal5. Those wires are
+# widened to the rule between the two passes, so that the second pass makes room for them.
+D = odb.dbWireDecoder
+WOP_RECT = 14
+
+
+def decode(net):
+    """Opcodes of a net's wire as lists; None if it holds junctions or shorts."""
+    wire = net.getWire()
+    rects = []
+    for index in range(wire.length()):
+        if wire.getOpcode(index) & 0x1f == WOP_RECT:
+            rects.append(tuple(wire.getData(index + k) for k in range(4)))
+    ops = []
+    decoder = D()
+    decoder.begin(wire)
+    while True:
+        op = decoder.next()
+        if op == D.END_DECODE:
+            break
+        if op == D.PATH:
+            ops.append(["PATH", decoder.getLayer(), decoder.getWireType()])
+        elif op == D.RULE:
+            ops.append(["RULE", decoder.getRule()])
+        elif op == D.POINT:
+            ops.append(["POINT", *decoder.getPoint()])
+        elif op == D.POINT_EXT:
+            ops.append(["POINT_EXT", *decoder.getPoint_ext()])
+        elif op == D.TECH_VIA:
+            ops.append(["TECH_VIA", decoder.getTechVia()])
+        elif op == D.VIA:
+            ops.append(["VIA", decoder.getVia()])
+        elif op == D.RECT:
+            ops.append(["RECT", *rects[sum(1 for o in ops if o[0] == "RECT")]])
+        elif op == D.ITERM:
+            ops.append(["ITERM", decoder.getITerm()])
+        elif op == D.BTERM:
+            ops.append(["BTERM", decoder.getBTerm()])
+        else:
+            return None
+    if sum(1 for o in ops if o[0] == "RECT") != len(rects):
+        return None
+    return ops
+
+
+def groups_of(ops):
+    groups = []
+    for op in ops:
+        if op[0] == "PATH" or not groups:
+            groups.append([])
+        groups[-1].append(op)
+    return groups
+
+
+def encode(net, groups):
+    encoder = odb.dbWireEncoder()
+    encoder.begin(net.getWire())
+    for group in groups:
+        path = group[0]
+        rule = next((op[1] for op in group if op[0] == "RULE"), None)
+        if rule is not None:
+            encoder.newPath(path[1], path[2], rule)
+        else:
+            encoder.newPath(path[1], path[2])
+        for op in group[1:]:
+            if op[0] == "POINT":
+                encoder.addPoint(op[1], op[2])
+            elif op[0] == "POINT_EXT":
+                encoder.addPoint(op[1], op[2], op[3])
+            elif op[0] == "TECH_VIA":
+                encoder.addTechVia(op[1])
+            elif op[0] == "VIA":
+                encoder.addVia(op[1])
+            elif op[0] == "RECT":
+                encoder.addRect(*op[1:5])
+            elif op[0] == "ITERM":
+                encoder.addITerm(op[1])
+            elif op[0] == "BTERM":
+                encoder.addBTerm(op[1])
+    encoder.end()
+
+
+def widen_tapers(net):
+    """Gives each Metal4 and Metal5 segment of the net that the router left at the default width
+    (its taper towards an instance pin) the rule's width. A segment that runs into a hardened
+    block's pin moves onto the pin's centre line, and the via or wire at its other end with it, so
+    that the widened wire stays within the pin. Returns (segments widened, segments left)."""
+    rule = net.getNonDefaultRule()
+    if rule is None or net.getWire() is None:
+        return 0, 0
+    ops = decode(net)
+    if ops is None:
+        return 0, -1
+    pins = []
+    for iterm in net.getITerms():
+        if iterm.getInst().getMaster().isBlock():
+            for mpin in iterm.getMTerm().getMPins():
+                for box in mpin.getGeometry():
+                    pins.append((box.getTechLayer().getName(), iterm.getBBox()))
+    groups = groups_of(ops)
+    widened, left = 0, 0
+    for group in groups:
+        path = group[0]
+        layer = path[1]
+        if layer.getName() not in TRUNK_LAYERS or any(op[0] == "RULE" for op in group):
+            continue
+        points = [op for op in group if op[0] in ("POINT", "POINT_EXT")]
+        if len(points) < 2:
+            continue
+        layer_rule = rule.getLayerRule(layer)
+        if len(points) != 2 or len(group) != 3 or layer_rule is None:
+            left += 1
+            continue
+        a, b = points
+        horizontal = a[2] == b[2]
+        half = layer_rule.getWidth() // 2
+        move = None
+        for pin_layer, box in pins:
+            if pin_layer != layer.getName():
+                continue
+            for end, other in ((a, b), (b, a)):
+                if box.xMin() <= end[1] <= box.xMax() and box.yMin() <= end[2] <= box.yMax():
+                    low, high = (box.yMin(), box.yMax()) if horizontal else (box.xMin(), box.xMax())
+                    if high - low < 2 * half:
+                        continue
+                    centre = (low + high) // 2
+                    move = (centre, other)
+        if move is not None:
+            centre, _ = move
+            coordinate = 2 if horizontal else 1
+            level = a[coordinate]
+
+            def segment_points(g):
+                pts = [op for op in g if op[0] in ("POINT", "POINT_EXT")]
+                return pts if len(pts) == 2 and len(g) == 2 + sum(1 for op in g if op[0] == "RULE") + 1 else None
+
+            # the collinear run of segments on this layer from the pin, which moves as one
+            run = [group]
+            ends = {(a[1], a[2]), (b[1], b[2])}
+            grown = True
+            while grown:
+                grown = False
+                for other_group in groups:
+                    if any(other_group is g for g in run) or other_group[0][1].getName() != layer.getName():
+                        continue
+                    pts = segment_points(other_group)
+                    if pts is None or pts[0][coordinate] != level or pts[1][coordinate] != level:
+                        continue
+                    if any((p[1], p[2]) in ends for p in pts):
+                        run.append(other_group)
+                        ends |= {(p[1], p[2]) for p in pts}
+                        grown = True
+            # every other shape at the run's points must be a via, or a wire across the run
+            fits = True
+            for other_group in groups:
+                if any(other_group is g for g in run):
+                    continue
+                pts = [op for op in other_group if op[0] in ("POINT", "POINT_EXT")]
+                if not any((p[1], p[2]) in ends for p in pts):
+                    continue
+                if other_group[0][1].getName() not in TRUNK_LAYERS:
+                    fits = False
+                elif len(pts) == 1:
+                    continue
+                elif len(pts) == 2 and pts[0][coordinate] != pts[1][coordinate]:
+                    continue
+                fits = False
+            if not fits:
+                left += 1
+                continue
+            for other_group in groups:
+                for op in other_group:
+                    if op[0] in ("POINT", "POINT_EXT") and (op[1], op[2]) in ends:
+                        op[coordinate] = centre
+        group.insert(1, ["RULE", layer_rule])
+        widened += 1
+    if widened:
+        encode(net, groups)
+    return widened, left
+
+
+def clear_access_points():
+    for inst in block.getInsts():
+        for iterm in inst.getITerms():
+            iterm.clearPrefAccessPoints()
+
+
+def fresh(path):
+    """A router report path with no report of an earlier run left in it."""
+    if os.path.exists(path):
+        os.remove(path)
+    return path
+
+
+def markers(path):
+    try:
+        with open(path) as report:
+            return sum(1 for line in report if line.lstrip().startswith("violation type:"))
+    except FileNotFoundError:
+        return 0
+
+
+report_base = options.report[:-4] if options.report.endswith(".rpt") else options.report
+if options.step == "first":
+    # 1. the tree nets alone on Metal4 and Metal5
+    unrouted = [net.getName() for net in trees if net.getWire() is None]
+    if unrouted:
+        sys.exit(f"clock reroute: tree nets without wire before the pass: {unrouted[:5]}")
+    before = layer_lengths(trees)
+    start = time.time()
+    others = [net for net in block.getNets()
+              if not net.isSpecial() and net.getWire() is not None and net.getName() not in tree_names]
+    held = hold(others)
+    for net in trees:
+        odb.dbWire_destroy(net.getWire())
+    clear_access_points()
+    tcl(f"set_routing_layers -signal {options.clock_layers} -clock {options.clock_layers}")
+    first_drc = fresh(report_base + "_first_drc.rpt")
+    tcl(f"detailed_route -output_drc {first_drc} -droute_end_iter {options.first_iterations} -verbose 1")
+    release(held)
+    open_nets = [net.getName() for net in trees if net.getWire() is None]
+    if open_nets:
+        sys.exit(f"clock reroute: {len(open_nets)} tree nets left without wire, as {open_nets[:5]}")
+    first_time = time.time() - start
+    widened, left = 0, 0
+    for net in trees:
+        count, skipped = widen_tapers(net)
+        widened += count
+        left += abs(skipped)
+    design.writeDb(options.out)
+    with open(options.report, "w") as report:
+        report.write(f"tree_nets {len(trees)}\nnets_held_first_pass {len(others)}\n")
+        report.write(f"first_pass_markers {markers(first_drc)}\nfirst_pass_s {first_time:.0f}\n")
+        report.write(f"tapers_widened {widened}\ntapers_left {left}\n")
+        for name, length in sorted(before.items()):
+            report.write(f"tree_wire_before_um {name} {length:.1f}\n")
+else:
+    # 2. the other nets give way to the tree nets' markers; the router keeps the design it read
+    # between calls in one session, so this pass runs in a session of its own
+    start = time.time()
+    held = hold(trees, widen_rule_spacing=True)
+    clear_access_points()
+    tcl(f"set_routing_layers -signal {options.signal_layers} -clock {options.clock_layers}")
+    second_drc = fresh(report_base + "_second_drc.rpt")
+    tcl(f"detailed_route -output_drc {second_drc} -verbose 1")
+    release(held)
+    second_time = time.time() - start
+
+    # 3. antennas on the nets that gave way: diodes, and those nets routed again, the tree nets
+    # held as in the second pass
+    antennas = int(tcl("check_antennas"))
+    rounds = 0
+    antenna_drc = fresh(report_base + "_antenna_drc.rpt")
+    while antennas and rounds < options.antenna_rounds:
+        rounds += 1
+        held = hold(trees, widen_rule_spacing=True)
+        clear_access_points()
+        tcl("remove_fillers")
+        tcl(f"repair_antennas {options.diode} -iterations {options.antenna_iterations} -ratio_margin 30")
+        if options.legalize:
+            tcl("detailed_placement")
+        tcl(f"filler_placement {{{options.fillers}}}")
+        tcl("global_connect")
+        tcl(f"detailed_route -output_drc {antenna_drc} -verbose 1")
+        release(held)
+        antennas = int(tcl("check_antennas"))
+    after = layer_lengths(trees)
+    design.writeDb(options.out)
+    if options.def_out:
+        tcl(f"write_def {options.def_out}")
+    with open(options.report, "a") as report:
+        report.write(f"second_pass_markers {markers(second_drc)}\nsecond_pass_s {second_time:.0f}\n")
+        report.write(f"antenna_rounds {rounds}\n")
+        if rounds:
+            report.write(f"antenna_round_markers {markers(antenna_drc)}\n")
+        report.write(f"antenna_violations {antennas}\n")
+        for name, length in sorted(after.items()):
+            report.write(f"tree_wire_after_um {name} {length:.1f}\n")
+print(open(options.report).read())
