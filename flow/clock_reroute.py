@@ -4,15 +4,24 @@ The detailed router has one layer range for all clock nets and takes short Metal
 off its guides between nearby pins of a tree net, which the clock routing rule does not allow. This
 step runs on the routed database, after the last routing of the stage before it:
 
-1. Every other routed net is held: its wire is set aside, and its shapes stand in as special wiring,
-   which the router reads as fixed. The tree nets above the leaf level lose their wires and are routed
-   again with Metal4 and Metal5 as the only routing layers, so that the router reaches each pin by a
-   via stack and runs no wire below Metal4. A few iterations suffice, since the held nets cannot give
-   way; the markers left are between a tree net and a held net.
+1. Every other routed net is held: its wire is set aside, and its shapes (the router's patches too)
+   stand in as special wiring, which the router reads as fixed. The tree nets above the leaf level
+   lose their wires and are routed again with Metal4 and Metal5 as the only routing layers, so that
+   the router reaches each pin by a via stack and runs no wire below Metal4. A few iterations
+   suffice, since most markers left are between a tree net and a held net, which cannot give way.
+   The router's tapers towards a partition's clock pin are then widened to the rule.
 2. The tree nets are held in turn, their Metal4 and Metal5 wires widened by the extra spacing of their
    rule, so that the other nets keep the rule's spacing from them, and the router clears the markers
    left by moving the other nets.
+3. As 1, once the other nets have given way, for more iterations: with few markers against held
+   nets left, the router also clears the tree nets' markers with each other and with themselves,
+   which the second pass, holding the tree nets, cannot touch. A second call of the router on the
+   tree nets' own wires (an incremental route) lost connections on wide-rule nets (DRT-0206) in a
+   trial, so each pass routes them from their guides.
+4. As 2, for any marker that 3 made; then antennas on the nets that gave way are repaired with the
+   tree nets held.
 
+Each pass runs in a session of its own, since the router keeps the design it read between calls.
 Pin access points stored by earlier routing are cleared before each pass, since the router stops
 with a segmentation fault writing access points back otherwise (seen in the first trial).
 """
@@ -27,8 +36,9 @@ from openroad import Design, Tech
 TRUNK_LAYERS = ("Metal4", "Metal5")
 
 parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
-parser.add_argument("--step", choices=("first", "second"), required=True,
-                    help="first: the tree nets routed again; second: the other nets give way, and antennas")
+parser.add_argument("--step", choices=("first", "second", "third", "fourth"), required=True,
+                    help="first: the tree nets routed again alone; second: the other nets give way; third: the "
+                         "tree nets' own markers; fourth: the other nets give way again, and antennas")
 parser.add_argument("--odb", required=True, help="routed database")
 parser.add_argument("--out", required=True, help="database to write")
 parser.add_argument("--def-out", help="DEF to write as well")
@@ -37,6 +47,8 @@ parser.add_argument("--signal-layers", required=True, help="signal routing layer
 parser.add_argument("--clock-layers", default="Metal4-Metal5", help="clock routing layers")
 parser.add_argument("--first-iterations", type=int, default=2,
                     help="router iterations of the first pass, whose markers the second pass clears")
+parser.add_argument("--third-iterations", type=int, default=10,
+                    help="router iterations of the third pass, which clears the tree nets' own markers")
 parser.add_argument("--diode", required=True, help="antenna diode cell")
 parser.add_argument("--fillers", required=True, help="filler cells, separated by spaces")
 parser.add_argument("--antenna-iterations", type=int, default=1, help="repair_antennas -iterations")
@@ -125,6 +137,13 @@ def hold(nets, widen_rule_spacing=False):
             if (x1 - x0) % 2 and (y1 - y0) % 2:
                 x1 += 1
             odb.dbSBox_create(swire, layer, x0, y0, x1, y1, "COREWIRE")
+        patches = patch_rects(net)
+        if patches is None:
+            sys.exit(f"clock reroute: the wire of {net.getName()} has junctions or shorts, which this step does not read")
+        for layer, x0, y0, x1, y1 in patches:
+            if (x1 - x0) % 2 and (y1 - y0) % 2:
+                x1 += 1
+            odb.dbSBox_create(swire, layer, x0, y0, x1, y1, "COREWIRE")
         guides = [(guide.getLayer(), guide.getViaLayer(), guide.getBox(), guide.isCongested(),
                    guide.isConnectedToTerm(), guide.isJumper()) for guide in net.getGuides()]
         net.clearGuides()
@@ -194,6 +213,29 @@ def decode(net):
     if sum(1 for o in ops if o[0] == "RECT") != len(rects):
         return None
     return ops
+
+
+def patch_rects(net):
+    """The router's patches in a net's wire, which the path iterator leaves out, as
+    (layer, x0, y0, x1, y1); None if the wire cannot be read."""
+    ops = decode(net)
+    if ops is None:
+        return None
+    rects = []
+    layer = None
+    point = None
+    for op in ops:
+        if op[0] == "PATH":
+            layer = op[1]
+            point = None
+        elif op[0] in ("POINT", "POINT_EXT"):
+            point = (op[1], op[2])
+        elif op[0] in ("VIA", "TECH_VIA"):
+            bottom, top = op[1].getBottomLayer(), op[1].getTopLayer()
+            layer = top if layer.getName() == bottom.getName() else bottom
+        elif op[0] == "RECT" and point is not None:
+            rects.append((layer, point[0] + op[1], point[1] + op[2], point[0] + op[3], point[1] + op[4]))
+    return rects
 
 
 def groups_of(ops):
@@ -354,12 +396,11 @@ def markers(path):
 
 
 report_base = options.report[:-4] if options.report.endswith(".rpt") else options.report
-if options.step == "first":
-    # 1. the tree nets alone on Metal4 and Metal5
-    unrouted = [net.getName() for net in trees if net.getWire() is None]
-    if unrouted:
-        sys.exit(f"clock reroute: tree nets without wire before the pass: {unrouted[:5]}")
-    before = layer_lengths(trees)
+
+
+def route_trees_alone(iterations, tag):
+    """Every other net held; the tree nets routed again from their guides on the clock layers only,
+    and their tapers widened. Returns the report's lines."""
     start = time.time()
     others = [net for net in block.getNets()
               if not net.isSpecial() and net.getWire() is not None and net.getName() not in tree_names]
@@ -368,65 +409,82 @@ if options.step == "first":
         odb.dbWire_destroy(net.getWire())
     clear_access_points()
     tcl(f"set_routing_layers -signal {options.clock_layers} -clock {options.clock_layers}")
-    first_drc = fresh(report_base + "_first_drc.rpt")
-    tcl(f"detailed_route -output_drc {first_drc} -droute_end_iter {options.first_iterations} -verbose 1")
+    drc = fresh(f"{report_base}_{tag}_drc.rpt")
+    tcl(f"detailed_route -output_drc {drc} -droute_end_iter {iterations} -verbose 1")
     release(held)
     open_nets = [net.getName() for net in trees if net.getWire() is None]
     if open_nets:
         sys.exit(f"clock reroute: {len(open_nets)} tree nets left without wire, as {open_nets[:5]}")
-    first_time = time.time() - start
     widened, left = 0, 0
     for net in trees:
         count, skipped = widen_tapers(net)
         widened += count
         left += abs(skipped)
+    return [f"nets_held_{tag}_pass {len(others)}", f"{tag}_pass_markers {markers(drc)}",
+            f"{tag}_pass_s {time.time() - start:.0f}", f"{tag}_pass_tapers_widened {widened}",
+            f"{tag}_pass_tapers_left {left}"]
+
+
+if options.step in ("first", "third"):
+    # 1. the tree nets alone on Metal4 and Metal5, for a few iterations, since most markers are with
+    # held nets; 3. the same again once the other nets have given way, for more iterations, so that
+    # the router also clears the tree nets' markers among themselves
+    unrouted = [net.getName() for net in trees if net.getWire() is None]
+    if unrouted:
+        sys.exit(f"clock reroute: tree nets without wire before the pass: {unrouted[:5]}")
+    lines = []
+    if options.step == "first":
+        lines.append(f"tree_nets {len(trees)}")
+        lines += [f"tree_wire_before_um {name} {length:.1f}" for name, length in sorted(layer_lengths(trees).items())]
+    iterations = options.first_iterations if options.step == "first" else options.third_iterations
+    lines += route_trees_alone(iterations, options.step)
     design.writeDb(options.out)
-    with open(options.report, "w") as report:
-        report.write(f"tree_nets {len(trees)}\nnets_held_first_pass {len(others)}\n")
-        report.write(f"first_pass_markers {markers(first_drc)}\nfirst_pass_s {first_time:.0f}\n")
-        report.write(f"tapers_widened {widened}\ntapers_left {left}\n")
-        for name, length in sorted(before.items()):
-            report.write(f"tree_wire_before_um {name} {length:.1f}\n")
-else:
-    # 2. the other nets give way to the tree nets' markers; the router keeps the design it read
-    # between calls in one session, so this pass runs in a session of its own
+    with open(options.report, "w" if options.step == "first" else "a") as report:
+        report.write("\n".join(lines) + "\n")
+elif options.step in ("second", "fourth"):
+    # 2 and 4. the other nets give way to the tree nets' markers
     start = time.time()
     held = hold(trees, widen_rule_spacing=True)
     clear_access_points()
     tcl(f"set_routing_layers -signal {options.signal_layers} -clock {options.clock_layers}")
-    second_drc = fresh(report_base + "_second_drc.rpt")
-    tcl(f"detailed_route -output_drc {second_drc} -verbose 1")
+    drc = fresh(f"{report_base}_{options.step}_drc.rpt")
+    tcl(f"detailed_route -output_drc {drc} -verbose 1")
     release(held)
-    second_time = time.time() - start
-
-    # 3. antennas on the nets that gave way: diodes, and those nets routed again, the tree nets
-    # held as in the second pass
-    antennas = int(tcl("check_antennas"))
-    rounds = 0
-    antenna_drc = fresh(report_base + "_antenna_drc.rpt")
-    while antennas and rounds < options.antenna_rounds:
-        rounds += 1
-        held = hold(trees, widen_rule_spacing=True)
-        clear_access_points()
-        tcl("remove_fillers")
-        tcl(f"repair_antennas {options.diode} -iterations {options.antenna_iterations} -ratio_margin 30")
-        if options.legalize:
-            tcl("detailed_placement")
-        tcl(f"filler_placement {{{options.fillers}}}")
-        tcl("global_connect")
-        tcl(f"detailed_route -output_drc {antenna_drc} -verbose 1")
-        release(held)
+    lines = [f"{options.step}_pass_markers {markers(drc)}", f"{options.step}_pass_s {time.time() - start:.0f}"]
+    if options.step == "fourth":
+        # antennas on the nets that gave way: diodes, and those nets routed again, the tree nets
+        # held as in this pass
         antennas = int(tcl("check_antennas"))
-    after = layer_lengths(trees)
+        rounds = 0
+        antenna_drc = fresh(report_base + "_antenna_drc.rpt")
+        while antennas and rounds < options.antenna_rounds:
+            rounds += 1
+            held = hold(trees, widen_rule_spacing=True)
+            clear_access_points()
+            tcl("remove_fillers")
+            # the cells in place are locked, so that legalising moves only the new diodes; a moved
+            # cell would leave the held tree nets' wires off its pins
+            locked = [inst for inst in block.getInsts() if inst.getPlacementStatus() == "PLACED"]
+            for inst in locked:
+                inst.setPlacementStatus("LOCKED")
+            tcl(f"repair_antennas {options.diode} -iterations {options.antenna_iterations} -ratio_margin 30")
+            if options.legalize:
+                tcl("detailed_placement")
+            for inst in locked:
+                inst.setPlacementStatus("PLACED")
+            tcl(f"filler_placement {{{options.fillers}}}")
+            tcl("global_connect")
+            tcl(f"detailed_route -output_drc {antenna_drc} -verbose 1")
+            release(held)
+            antennas = int(tcl("check_antennas"))
+        lines.append(f"antenna_rounds {rounds}")
+        if rounds:
+            lines.append(f"antenna_round_markers {markers(antenna_drc)}")
+        lines.append(f"antenna_violations {antennas}")
+        lines += [f"tree_wire_after_um {name} {length:.1f}" for name, length in sorted(layer_lengths(trees).items())]
     design.writeDb(options.out)
     if options.def_out:
         tcl(f"write_def {options.def_out}")
     with open(options.report, "a") as report:
-        report.write(f"second_pass_markers {markers(second_drc)}\nsecond_pass_s {second_time:.0f}\n")
-        report.write(f"antenna_rounds {rounds}\n")
-        if rounds:
-            report.write(f"antenna_round_markers {markers(antenna_drc)}\n")
-        report.write(f"antenna_violations {antennas}\n")
-        for name, length in sorted(after.items()):
-            report.write(f"tree_wire_after_um {name} {length:.1f}\n")
+        report.write("\n".join(lines) + "\n")
 print(open(options.report).read())
