@@ -105,8 +105,10 @@ $(PART_DIR)/final.odb: $(PART_DIR)/6_3_eco.md5
 	  --odb $(PART_DIR)/6_4_clock_first.odb --out $(PART_DIR)/6_4_clock_second.odb $(PART_CLOCK_REROUTE))
 	$(call run,$(PART_DIR)/logs/6_4_clock_third.log,$(PART_OPENROAD_PY) flow/clock_reroute.py --step third \
 	  --odb $(PART_DIR)/6_4_clock_second.odb --out $(PART_DIR)/6_4_clock_third.odb $(PART_CLOCK_REROUTE))
+	$(call run,$(PART_DIR)/logs/6_4_clock_stuck.log,$(PART_OPENROAD_PY) flow/clock_reroute.py --step stuck \
+	  --odb $(PART_DIR)/6_4_clock_third.odb --out $(PART_DIR)/6_4_clock_stuck.odb $(PART_CLOCK_REROUTE))
 	$(call run,$(PART_DIR)/logs/6_4_clock_fourth.log,$(PART_OPENROAD_PY) flow/clock_reroute.py --step fourth \
-	  --odb $(PART_DIR)/6_4_clock_third.odb --out $@.tmp --def-out $(PART_DIR)/final.def.tmp $(PART_CLOCK_REROUTE))
+	  --odb $(PART_DIR)/6_4_clock_stuck.odb --out $@.tmp --def-out $(PART_DIR)/final.def.tmp $(PART_CLOCK_REROUTE))
 	@mv $(PART_DIR)/final.def.tmp $(PART_DIR)/final.def
 	@mv $@.tmp $@
 	$(call run,$(PART_DIR)/logs/6_3_opens.log,$(PART_ENV) $(PART_OPENROAD_PY) flow/wire_opens.py --all $@ \

@@ -18,6 +18,8 @@ step runs on the routed database, after the last routing of the stage before it:
    which the second pass, holding the tree nets, cannot touch. A second call of the router on the
    tree nets' own wires (an incremental route) lost connections on wide-rule nets (DRT-0206) in a
    trial, so each pass routes them from their guides.
+   Tree nets still in such a marker after pass 3 are routed again alone with the signal layers, so
+   that a pin the wide stacks cannot share is reached by a short jog (within the rule's access bound).
 4. As 2, for any marker that 3 made; then antennas on the nets that gave way are repaired with the
    tree nets held.
 
@@ -36,9 +38,10 @@ from openroad import Design, Tech
 TRUNK_LAYERS = ("Metal4", "Metal5")
 
 parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
-parser.add_argument("--step", choices=("first", "second", "third", "fourth"), required=True,
+parser.add_argument("--step", choices=("first", "second", "third", "stuck", "fourth"), required=True,
                     help="first: the tree nets routed again alone; second: the other nets give way; third: the "
-                         "tree nets' own markers; fourth: the other nets give way again, and antennas")
+                         "tree nets' own markers; stuck: tree nets still in markers, with the signal layers; fourth: the "
+                         "other nets give way again, and antennas")
 parser.add_argument("--odb", required=True, help="routed database")
 parser.add_argument("--out", required=True, help="database to write")
 parser.add_argument("--def-out", help="DEF to write as well")
@@ -398,31 +401,45 @@ def markers(path):
 report_base = options.report[:-4] if options.report.endswith(".rpt") else options.report
 
 
-def route_trees_alone(iterations, tag):
-    """Every other net held; the tree nets routed again from their guides on the clock layers only,
+def route_alone(nets, layers, iterations, tag):
+    """Every other net held; the given tree nets routed again from their guides on the given layers,
     and their tapers widened. Returns the report's lines."""
     start = time.time()
+    names = {net.getName() for net in nets}
     others = [net for net in block.getNets()
-              if not net.isSpecial() and net.getWire() is not None and net.getName() not in tree_names]
+              if not net.isSpecial() and net.getWire() is not None and net.getName() not in names]
     held = hold(others)
-    for net in trees:
+    for net in nets:
         odb.dbWire_destroy(net.getWire())
     clear_access_points()
-    tcl(f"set_routing_layers -signal {options.clock_layers} -clock {options.clock_layers}")
+    tcl(f"set_routing_layers -signal {layers} -clock {layers}")
     drc = fresh(f"{report_base}_{tag}_drc.rpt")
-    tcl(f"detailed_route -output_drc {drc} -droute_end_iter {iterations} -verbose 1")
+    if iterations is None:
+        tcl(f"detailed_route -output_drc {drc} -verbose 1")
+    else:
+        tcl(f"detailed_route -output_drc {drc} -droute_end_iter {iterations} -verbose 1")
     release(held)
-    open_nets = [net.getName() for net in trees if net.getWire() is None]
+    open_nets = [net.getName() for net in nets if net.getWire() is None]
     if open_nets:
         sys.exit(f"clock reroute: {len(open_nets)} tree nets left without wire, as {open_nets[:5]}")
     widened, left = 0, 0
-    for net in trees:
+    for net in nets:
         count, skipped = widen_tapers(net)
         widened += count
         left += abs(skipped)
     return [f"nets_held_{tag}_pass {len(others)}", f"{tag}_pass_markers {markers(drc)}",
             f"{tag}_pass_s {time.time() - start:.0f}", f"{tag}_pass_tapers_widened {widened}",
             f"{tag}_pass_tapers_left {left}"]
+
+
+def marker_nets(path):
+    """The nets of each marker in a router report, as sets."""
+    found = []
+    with open(path) as report:
+        for line in report:
+            if line.lstrip().startswith("srcs:"):
+                found.append({item[4:] for item in line.split() if item.startswith("net:")})
+    return found
 
 
 if options.step in ("first", "third"):
@@ -437,9 +454,24 @@ if options.step in ("first", "third"):
         lines.append(f"tree_nets {len(trees)}")
         lines += [f"tree_wire_before_um {name} {length:.1f}" for name, length in sorted(layer_lengths(trees).items())]
     iterations = options.first_iterations if options.step == "first" else options.third_iterations
-    lines += route_trees_alone(iterations, options.step)
+    lines += route_alone(trees, options.clock_layers, iterations, options.step)
     design.writeDb(options.out)
     with open(options.report, "w" if options.step == "first" else "a") as report:
+        report.write("\n".join(lines) + "\n")
+elif options.step == "stuck":
+    # 3b. tree nets that pass 3 left in a marker with each other or with themselves: two wide via
+    # stacks on adjacent pins of one cell, 0.48 um apart, cannot both rise to Metal4 (a mux's two
+    # clock inputs at the top in a trial). Those nets alone are routed again with the signal layers,
+    # so that one pin may be reached by a short jog below Metal4, within the rule's access bound,
+    # which the clock-rule check measures.
+    # a marker with a held net is left to pass 4, where that net gives way
+    stuck = sorted(set().union(*[nets for nets in marker_nets(report_base + "_third_drc.rpt")
+                                 if nets and nets <= tree_names]))
+    lines = [f"stuck_nets {len(stuck)}" + "".join(f" {name}" for name in stuck)]
+    if stuck:
+        lines += route_alone([block.findNet(name) for name in stuck], options.signal_layers, None, "stuck")
+    design.writeDb(options.out)
+    with open(options.report, "a") as report:
         report.write("\n".join(lines) + "\n")
 elif options.step in ("second", "fourth"):
     # 2 and 4. the other nets give way to the tree nets' markers

@@ -214,8 +214,10 @@ $(TOP_DIR)/final.odb: $(TOP_DIR)/8_eco.md5
 	  --odb $(TOP_DIR)/8_1_clock_first.odb --out $(TOP_DIR)/8_1_clock_second.odb $(TOP_CLOCK_REROUTE))
 	$(call run,$(TOP_DIR)/logs/8_1_clock_third.log,$(TOP_OPENROAD_PY) flow/clock_reroute.py --step third \
 	  --odb $(TOP_DIR)/8_1_clock_second.odb --out $(TOP_DIR)/8_1_clock_third.odb $(TOP_CLOCK_REROUTE))
+	$(call run,$(TOP_DIR)/logs/8_1_clock_stuck.log,$(TOP_OPENROAD_PY) flow/clock_reroute.py --step stuck \
+	  --odb $(TOP_DIR)/8_1_clock_third.odb --out $(TOP_DIR)/8_1_clock_stuck.odb $(TOP_CLOCK_REROUTE))
 	$(call run,$(TOP_DIR)/logs/8_1_clock_fourth.log,$(TOP_OPENROAD_PY) flow/clock_reroute.py --step fourth \
-	  --odb $(TOP_DIR)/8_1_clock_third.odb --out $(TOP_DIR)/final.odb.tmp --def-out $(TOP_DIR)/final.def.tmp \
+	  --odb $(TOP_DIR)/8_1_clock_stuck.odb --out $(TOP_DIR)/final.odb.tmp --def-out $(TOP_DIR)/final.def.tmp \
 	  $(TOP_CLOCK_REROUTE))
 	@mv $(TOP_DIR)/final.def.tmp $(TOP_DIR)/final.def
 	@mv $(TOP_DIR)/final.odb.tmp $(TOP_DIR)/final.odb
