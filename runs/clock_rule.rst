@@ -85,6 +85,87 @@ The remaining problems are short hops. On the top of the clean build of 2c22f2b,
 
 To make such hops costly, a trial gave the rule three times the width and spacing on Metal2 and Metal3 too (the check accepts the extra entries) and rebuilt the partition from the tree on (``/var/cache/argus-p2``, the flow of 252204d). It routed with no marker, and the check on its routed database found 29 problems on 23 nets, against 34 on 25 on the final database of the same flow without the entries (each routed in full from its guides): the router tapers a rule's wires to the default width near pins, where these hops lie, so the wide entries do not reach them. The trial was not kept.
 
-Four attempts have not brought either level to 0 (mixed nets and the clock pin's layer; trimmed guides; tree cells out of the strap columns; wide entries on the lower layers). The item stays open with the final build's figures; what limits it is that the detailed router has no per-net layer range and may leave its guides.
+Four attempts did not bring either level to 0 (mixed nets and the clock pin's layer; trimmed guides; tree cells out of the strap columns; wide entries on the lower layers). What limited them is that the detailed router has one layer range for all nets and may leave its guides. The fifth attempt, below, routes the tree nets in a pass of their own.
 
-In the final clean build (``make signoff`` from a clean clone of 4e25cc7) the check found 34 problems on 25 of the partition's 274 nets above the leaf level (24 with a segment over 3 um, 10 over 3 um a pin in total) and 72 on 49 of the top's 261 (45, 23, and the 4 tapered partition clock pins); no route there took the DRT-0229 recovery.
+In the clean build of 4e25cc7 (``make signoff`` from a clean clone) the check found 34 problems on 25 of the partition's 274 nets above the leaf level (24 with a segment over 3 um, 10 over 3 um a pin in total) and 72 on 49 of the top's 261 (45, 23, and the 4 tapered partition clock pins); no route there took the DRT-0229 recovery.
+
+Fifth attempt: the tree nets routed again alone, on Metal4 and Metal5 only
+--------------------------------------------------------------------------
+
+Cause, restated: the detailed router reads one layer range for every net. Given Metal2 to Metal5, it joins nearby pins of a tree net by Metal2 or Metal3 wherever that costs less than two via stacks and a wide wire; given Metal4 and Metal5 only, it cannot route the signal nets. The range has to differ between nets, which it can only do in separate passes. Two facts of the router make such passes possible: it reads a special net's wiring as fixed shapes and never routes that net, and with Metal4 as its lowest routing layer it still builds via edges from each pin's access point up through the lower layers, while it gives those layers no wire edges (read in the router's public source, where it builds its grid graph).
+
+Fix: ``flow/clock_reroute.py``, run after the last detailed route and antenna repair of each level, in four passes, each in a session of its own:
+
+1. Every other routed net is held: its wire and guides are set aside, and its shapes, the router's patches among them, stand in as special wiring. The tree nets above the leaf level lose their wires and are routed from their guides with Metal4 and Metal5 as the only routing layers, for two iterations; each pin is reached by a straight via stack. Most markers left lie between a tree net and a held net, which cannot give way (100 in the partition, 361 at the top, in the trials).
+   The router narrows a wide-rule net to the default width within three pitches of an instance pin. Each such Metal4 or Metal5 segment then gets the rule's width; where it runs into a partition's clock pin (0.4 um high, the rule's width), it moves onto the pin's centre line together with the run of wire and the via at its far end (30 nm in the trials), so that the wide wire stays within the pin.
+2. The tree nets are held, their Metal4 and Metal5 shapes widened by the rule's extra spacing (0.21 um a side), and the other nets are routed again where markers stand, with their own layer range. They give way, and keep the rule's spacing from the tree nets.
+3. As 1, now for ten iterations: with the other nets out of the way, the router also clears the markers of the tree nets with each other and with themselves, which pass 2 cannot touch.
+   Tree nets that pass 3 leaves in a marker naming tree nets alone are then routed again by themselves with the signal layers. At the top, the link mux's two clock inputs stand 0.48 um apart, and the wide via stacks of ``link_clk`` and ``clk_link_test_3`` cannot both rise to Metal4 there (a 0.08 um Metal4 spacing that sign-off's routing check failed in a trial); routed this way they reach the pins with 2.88 um at most off Metal4 and Metal5, within the rule's access bound. Markers that name a held net are left to pass 4.
+4. As 2, for what pass 3 moved; then antennas on the nets that gave way are repaired with the tree nets held and every cell in place locked, so that legalising moves only the new diodes.
+
+Traps met on the way, each seen in a trial:
+
+- The router stops with a segmentation fault writing pin access points back (``odb::dbITerm::setAccessPoint`` in the stack) unless the access points stored by earlier routes are cleared first.
+- A held net's own wire must be detached from it, or the router deletes it.
+- The router keeps the design it read between calls in one session: a second pass in the first pass's session stopped with DRT-0218 on every held net's guides. Each pass runs in its own session.
+- The path iterator of the database leaves the router's patches out. Held without them, a tree net let a signal wire come within 0.18 um of a patch on Metal4, which the partition's sign-off run (``routing`` and ``drc``, M4.b) failed, together with a notch within one tree net that only pass 3 can clear. Patches are now read from the wire's raw records.
+- Routing the tree nets again on their own wires (an incremental route) instead of from their guides lost connections on wide-rule nets at the top (DRT-0206) and left 149 minimum-area shapes in the partition, so every tree-net pass routes from the guides.
+- Legalising the antenna diodes moved cells from under held tree nets' wires: seven nets in pieces at the top, until the cells in place were locked.
+
+Trials on the routed databases of the clean build of 4e25cc7 (``/var/cache/argus-exp-clk``, 6 to 8 threads); the partition's result passed sign-off's ``routing``, ``drc``, ``lvs`` and ``antenna`` checks (``signoff run --only``, with its GDS streamed from the new DEF):
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - clock-rule problems before
+     - markers after passes 1, 2, 3, 4
+     - tapers widened
+     - antenna rounds, violations left
+     - nets in pieces
+     - clock-rule problems after
+   * - ``fex_part``
+     - 34 on 25 nets
+     - 100, 0, 0, 0
+     - 0
+     - 0, 0
+     - 0
+     - 0
+   * - ``fex_top``
+     - 72 on 49 nets
+     - 361, 0, 3 (then 0 for the two mux inputs), 0
+     - 5 (the four partition clock pins)
+     - 1 (4 signal nets), 0
+     - 0
+     - 0
+
+Tree-net wire off Metal4 and Metal5 fell from 778 um to 0 in the partition and from 875 um to 9.8 um at the top (the two mux inputs; via pads aside). The tree nets' Metal4 and Metal5 wire grew 2.3 % in the partition (51,531 to 52,723 um) and 3.0 % at the top (36,551 to 37,626 um). The top's result passed sign-off's ``routing`` and ``antenna`` checks.
+
+Final clean build
+-----------------
+
+``make signoff SIGNOFF_ARGS=--record`` from a clean clone of 6c46271, with an empty build folder, ran the four passes at both levels (``build/fex_part/6_4_clock.rpt``, ``build/fex_top/8_1_clock.rpt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - markers after passes 1, 2, 3, stuck, 4
+     - tapers widened
+     - antenna rounds, violations
+     - tree wire off Metal4 and Metal5 before, after (um)
+     - clock-rule check
+   * - ``fex_part``
+     - 100, 0, 0, none stuck, 0
+     - 0
+     - 0, 0
+     - 778, 0
+     - PASS, 0 problems on 274 nets, longest pin access 0.00 um
+   * - ``fex_top``
+     - 230, 0, 2 (``link_clk``, ``clk_link_test_3``), 0, 0
+     - 4
+     - 0, 0
+     - 764, 10.2
+     - FAIL, 2 problems on 1 net
+
+Both levels then gave SIGNOFF PASS, with no routing marker and clean DRC and LVS. The top's one failing net is ``clk_link_test_3``: routed again with the signal layers for the link mux's crowded inputs, it reached the mux's A1 pin by a 5.3 um Metal3 segment, 8.2 um off Metal4 and Metal5 for its 2 pins against a bound of 6.0 um (2.9 um at most in the trial on the previous build's database). The partition's rule is closed; the top's stays open in ``signoff/pending`` with this figure. What limits it: the two clock inputs of the link mux stand 0.48 um apart, too close for two wide via stacks to rise to Metal4, and the router offers no bound on the jog that it takes instead. A fix at the cause would space those two stacks, for example by ending the wide Metal4 wire of each at its via rather than half a width beyond it, or by placing the mux's two clock inputs on pins further apart; neither was tried.

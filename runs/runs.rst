@@ -256,5 +256,35 @@ Each row is one run of a level's flow or of its sign-off, on 4 threads. Setup WN
      - 0
      - 355,495, 372,141
      - ``top_backend.rst``, ``part_backend.rst``, ``final_paths.rst``
+   * - clock reroute, two passes, on the clean build's routed databases (``/var/cache/argus-exp-clk``, 6 threads)
+     - 3c129cc
+     - clock rule 0 problems at both levels; partition sign-off FAIL on routing and drc (two Metal4 spacings)
+     -
+     -
+     -
+     -
+     - 2
+     -
+     - ``clock_rule.rst``
+   * - clock reroute, four passes and the pass for stuck tree nets, same databases (6 to 8 threads)
+     - 6c46271
+     - clock rule 0 problems at both levels; sign-off ``--only`` routing, drc, lvs, antenna pass (partition), routing, antenna pass (top)
+     -
+     -
+     -
+     -
+     - 0
+     -
+     - ``clock_rule.rst``
+   * - ``make signoff SIGNOFF_ARGS=--record`` from a clean clone (``/var/cache/argus-clean6``)
+     - 6c46271
+     - both levels SIGNOFF PASS, and ``signoff run --release`` PASS on the same build; own checks all pass but the clock rule at the top (2 problems on 1 net; 0 in the partition)
+     - +0.480, +0.712
+     - 0, 0
+     - +0.051, +0.032
+     - 0
+     - 0
+     - 355,495, 371,838
+     - ``clock_rule.rst``, ``final_paths.rst``
 
 ``signoff.csv`` holds the figures of the last recorded sign-off run of each level.

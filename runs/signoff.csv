@@ -7,26 +7,26 @@ fex_part,core_area_um2,982746
 fex_part,die_area_um2,989600
 fex_part,excepted_endpoints,0
 fex_part,exceptions,2
-fex_part,hold_slack_ns,0.052363
+fex_part,hold_slack_ns,0.051075
 fex_part,period_ns,8.333
-fex_part,power_mw,17.5575
-fex_part,setup_slack_ns,0.471717
+fex_part,power_mw,17.5567
+fex_part,setup_slack_ns,0.479887
 fex_part,synth_cells,13538
 fex_part,timed_endpoints,13424
-fex_part,wire_length_um,797933
+fex_part,wire_length_um,798206
 fex_top,bench_cycles,12600
 fex_top,bench_hits_lost,0
 fex_top,bench_occupancy_pct,3.57
-fex_top,cell_area_um2,372141
+fex_top,cell_area_um2,371838
 fex_top,core_area_um2,6.58066e+06
 fex_top,die_area_um2,6.84276e+06
-fex_top,excepted_endpoints,174
+fex_top,excepted_endpoints,152
 fex_top,exceptions,13
-fex_top,hold_slack_ns,0.04372
+fex_top,hold_slack_ns,0.031744
 fex_top,max_delays_ns,8.333
 fex_top,period_ns,8.333
-fex_top,power_mw,94.5812
-fex_top,setup_slack_ns,0.860945
+fex_top,power_mw,94.5149
+fex_top,setup_slack_ns,0.711674
 fex_top,synth_cells,15836
-fex_top,timed_endpoints,13710
-fex_top,wire_length_um,1.22603e+06
+fex_top,timed_endpoints,13709
+fex_top,wire_length_um,1.22452e+06
