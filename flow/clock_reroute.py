@@ -18,8 +18,9 @@ step runs on the routed database, after the last routing of the stage before it:
    which the second pass, holding the tree nets, cannot touch. A second call of the router on the
    tree nets' own wires (an incremental route) lost connections on wide-rule nets (DRT-0206) in a
    trial, so each pass routes them from their guides.
-   Tree nets still in such a marker after pass 3 are routed again alone with the signal layers, so
-   that a pin the wide stacks cannot share is reached by a short jog (within the rule's access bound).
+   Where pass 3 leaves a marker between tree nets alone, each wide wire that ends on a via near it
+   ends at the via's centre instead of half a width past it (the link mux's two clock inputs at the
+   top, 0.48 um apart).
 4. As 2, for any marker that 3 made; then antennas on the nets that gave way are repaired with the
    tree nets held.
 
@@ -29,6 +30,7 @@ with a segmentation fault writing access points back otherwise (seen in the firs
 """
 import argparse
 import os
+import re
 import sys
 import time
 
@@ -40,7 +42,7 @@ TRUNK_LAYERS = ("Metal4", "Metal5")
 parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
 parser.add_argument("--step", choices=("first", "second", "third", "stuck", "fourth"), required=True,
                     help="first: the tree nets routed again alone; second: the other nets give way; third: the "
-                         "tree nets' own markers; stuck: tree nets still in markers, with the signal layers; fourth: the "
+                         "tree nets' own markers; stuck: wide wires ended at their vias at markers among tree nets; fourth: the "
                          "other nets give way again, and antennas")
 parser.add_argument("--odb", required=True, help="routed database")
 parser.add_argument("--out", required=True, help="database to write")
@@ -432,14 +434,65 @@ def route_alone(nets, layers, iterations, tag):
             f"{tag}_pass_tapers_left {left}"]
 
 
-def marker_nets(path):
-    """The nets of each marker in a router report, as sets."""
+def marker_boxes(path):
+    """The markers of a router report, as (net names, layer name, box in database units)."""
     found = []
+    nets = None
     with open(path) as report:
         for line in report:
-            if line.lstrip().startswith("srcs:"):
-                found.append({item[4:] for item in line.split() if item.startswith("net:")})
+            stripped = line.strip()
+            if stripped.startswith("srcs:"):
+                nets = {item[4:] for item in stripped.split() if item.startswith("net:")}
+            elif stripped.startswith("bbox =") and nets is not None:
+                match = re.match(r"bbox = \(\s*([-\d.]+),\s*([-\d.]+)\)\s*-\s*\(\s*([-\d.]+),\s*([-\d.]+)\) on Layer (\S+)",
+                                 stripped)
+                if match is None:
+                    sys.exit(f"clock reroute: unread marker line in {path}: {stripped}")
+                box = tuple(round(float(value) * dbu) for value in match.groups()[:4])
+                found.append((nets, match.group(5), box))
+                nets = None
     return found
+
+
+def end_at_vias(net, places):
+    """Ends each wide Metal4 or Metal5 wire of the net that ends on a via within the rule's spacing
+    of one of the places (layer, box) at that via's centre. Returns the number of ends changed."""
+    ops = decode(net)
+    if ops is None:
+        return 0
+    groups = groups_of(ops)
+    via_points = set()
+    for group in groups:
+        points = [op for op in group if op[0] in ("POINT", "POINT_EXT")]
+        if len(points) == 1 and any(op[0] in ("VIA", "TECH_VIA") for op in group):
+            via_points.add((points[0][1], points[0][2]))
+    rule = net.getNonDefaultRule()
+    changed = 0
+    for group in groups:
+        layer = group[0][1]
+        rule_op = next((op for op in group if op[0] == "RULE"), None)
+        points = [op for op in group if op[0] in ("POINT", "POINT_EXT")]
+        if rule_op is None or len(points) != 2 or layer.getName() not in TRUNK_LAYERS:
+            continue
+        reach = rule_op[1].getSpacing() if rule is not None else layer.getSpacing()
+        half = rule_op[1].getWidth() // 2
+        for index, point in enumerate(points):
+            if (point[1], point[2]) not in via_points:
+                continue
+            near = False
+            for place_layer, (x0, y0, x1, y1) in places:
+                if place_layer != layer.getName():
+                    continue
+                if x0 - reach - half <= point[1] <= x1 + reach + half and y0 - reach - half <= point[2] <= y1 + reach + half:
+                    near = True
+            if not near or (point[0] == "POINT_EXT" and point[3] == 0):
+                continue
+            position = group.index(point)
+            group[position] = ["POINT_EXT", point[1], point[2], 0]
+            changed += 1
+    if changed:
+        encode(net, groups)
+    return changed
 
 
 if options.step in ("first", "third"):
@@ -459,17 +512,21 @@ if options.step in ("first", "third"):
     with open(options.report, "w" if options.step == "first" else "a") as report:
         report.write("\n".join(lines) + "\n")
 elif options.step == "stuck":
-    # 3b. tree nets that pass 3 left in a marker with each other or with themselves: two wide via
-    # stacks on adjacent pins of one cell, 0.48 um apart, cannot both rise to Metal4 (a mux's two
-    # clock inputs at the top in a trial). Those nets alone are routed again with the signal layers,
-    # so that one pin may be reached by a short jog below Metal4, within the rule's access bound,
-    # which the clock-rule check measures.
-    # a marker with a held net is left to pass 4, where that net gives way
-    stuck = sorted(set().union(*[nets for nets in marker_nets(report_base + "_third_drc.rpt")
-                                 if nets and nets <= tree_names]))
-    lines = [f"stuck_nets {len(stuck)}" + "".join(f" {name}" for name in stuck)]
-    if stuck:
-        lines += route_alone([block.findNet(name) for name in stuck], options.signal_layers, None, "stuck")
+    # 3b. tree nets that pass 3 left in a marker with each other or with themselves. At the top the
+    # link mux's two clock inputs stand 0.48 um apart, and the wide Metal4 wires that leave their via
+    # stacks run half a width past each via, close enough at the corner to break the spacing. Each
+    # wide wire that ends on a via next to such a marker ends at the via's centre instead, which
+    # leaves the via's own landing. A marker with a held net is left to pass 4, where that net gives
+    # way; routing these nets again with the signal layers instead left a 5.3 um Metal3 jog in the
+    # clean build of 6c46271.
+    markers_found = marker_boxes(report_base + "_third_drc.rpt")
+    stuck = [(nets, layer, box) for nets, layer, box in markers_found if nets and nets <= tree_names]
+    names = sorted(set().union(*[nets for nets, _, _ in stuck]))
+    lines = [f"stuck_nets {len(names)}" + "".join(f" {name}" for name in names)]
+    truncated = 0
+    for name in names:
+        truncated += end_at_vias(block.findNet(name), [(layer, box) for nets, layer, box in stuck if name in nets])
+    lines.append(f"stuck_wire_ends_at_vias {truncated}")
     design.writeDb(options.out)
     with open(options.report, "a") as report:
         report.write("\n".join(lines) + "\n")

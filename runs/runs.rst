@@ -286,5 +286,15 @@ Each row is one run of a level's flow or of its sign-off, on 4 threads. Setup WN
      - 0
      - 355,495, 371,838
      - ``clock_rule.rst``, ``final_paths.rst``
+   * - top: wide wires ended at their vias at the link mux, from pass 3 of the clean build's top (``/var/cache/argus-exp-clk/c6``, 8 threads)
+     - after 74c80b6
+     - clock rule 0 problems; sign-off ``--only`` routing, antenna, lvs, drc pass
+     -
+     -
+     -
+     -
+     - 0
+     -
+     - ``clock_rule.rst``
 
 ``signoff.csv`` holds the figures of the last recorded sign-off run of each level.
