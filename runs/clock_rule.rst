@@ -173,6 +173,6 @@ Both levels then gave SIGNOFF PASS, with no routing marker and clean DRC and LVS
 After the final build: the two wires ended at their vias
 --------------------------------------------------------
 
-In the clean build's top, pass 3 left one marker between tree nets alone: ``link_clk``'s wide Metal4 wire ran 0.2 um past its via on the link mux's A0 pin, to x 1849.16 um, and ``clk_link_test_3``'s began 0.2 um below its via on A1, at y 1393.36 um, 0.08 um apart at the corner (``build/fex_top/8_1_clock_third_drc.rpt``). The via landings themselves (0.29 um squares) stand 0.23 um apart. The pass for such markers now ends each wide wire that ends on a via next to the marker at the via's centre instead (``end_at_vias`` in ``flow/clock_reroute.py``, commit after 74c80b6) and routes nothing again.
+In the clean build's top, pass 3 left one marker between tree nets alone: ``link_clk``'s wide Metal4 wire ran 0.2 um past its via on the link mux's A0 pin, to x 1849.16 um, and ``clk_link_test_3``'s began 0.2 um below its via on A1, at y 1393.36 um, 0.08 um apart at the corner (``build/fex_top/8_1_clock_third_drc.rpt``). The via landings themselves (0.29 um squares) stand 0.23 um apart. The pass for such markers now ends each wide wire that ends on a via next to the marker at the via's centre instead (``end_at_vias`` in ``flow/clock_reroute.py``, commit fb20199) and routes nothing again.
 
-Run on that build's top database from pass 3 on (``/var/cache/argus-exp-clk/c6``, 8 threads): two wire ends changed, pass 4 with 0 markers and no antenna round, no net in pieces, and the clock-rule check PASS with 0 problems on the top's 261 nets (longest pin access 0.00 um). Sign-off's ``routing``, ``antenna``, ``lvs`` and ``drc`` checks passed on it (``signoff run --only``, with the top's GDS streamed from the new DEF and the clean build's partition). The other sign-off checks were not run on it, and no clean build of the flow with this change has been run yet; until one is, the item stays open with the clean build's figure.
+Run on that build's top database from pass 3 on (``/var/cache/argus-exp-clk/c6``, 8 threads): two wire ends changed, pass 4 with 0 markers and no antenna round, no net in pieces, and the clock-rule check PASS with 0 problems on the top's 261 nets (longest pin access 0.00 um). Sign-off's ``routing``, ``antenna``, ``lvs`` and ``drc`` checks passed on it (``signoff run --only``, with the top's GDS streamed from the new DEF and the clean build's partition). A whole ``signoff run`` of the top on that database then gave SIGNOFF PASS (30 checks; setup +0.712 ns, hold +0.032 ns, as in the clean build). The project's own checks other than the clock rule were not run on it, and no clean build of the flow with this change (fb20199) has been run yet; until one is, the item stays open with the clean build's figure.

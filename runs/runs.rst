@@ -287,11 +287,11 @@ Each row is one run of a level's flow or of its sign-off, on 4 threads. Setup WN
      - 355,495, 371,838
      - ``clock_rule.rst``, ``final_paths.rst``
    * - top: wide wires ended at their vias at the link mux, from pass 3 of the clean build's top (``/var/cache/argus-exp-clk/c6``, 8 threads)
-     - after 74c80b6
-     - clock rule 0 problems; sign-off ``--only`` routing, antenna, lvs, drc pass
-     -
-     -
-     -
+     - fb20199
+     - clock rule 0 problems; sign-off ``--only`` routing, antenna, lvs, drc pass, then the whole top sign-off SIGNOFF PASS (30 checks)
+     - +0.712
+     - 0
+     - +0.032
      -
      - 0
      -
