@@ -1,4 +1,6 @@
 import argparse
+import collections
+import math
 import os
 import re
 import sys
@@ -37,7 +39,9 @@ CLASSES = [
     ("long_access", "has a wire segment off Metal4 and Metal5 over the access bound"),
     ("long_total", "has more wire off Metal4 and Metal5 than the access bound per pin"),
     ("narrow", "has Metal4 or Metal5 wire below double width"),
+    ("close", "has Metal4 or Metal5 wire nearer another net's shape than the rule's spacing"),
 ]
+WOP_RECT = 14
 SHOWN = 10
 
 
@@ -101,6 +105,177 @@ def segments(net, block):
             continue
         else:
             fail(f"unknown wire code {op} on {net.getName()}")
+    return found
+
+
+def wire_boxes(net):
+    """Metal4 and Metal5 shapes of a net's routed wire as (layer name, x0, y0, x1, y1, kind), kind being
+    wire, via or patch. The path iterator leaves the router's patches out, so they are read from the
+    wire's own codes."""
+    found = []
+    wire = net.getWire()
+    if wire is None:
+        return found
+    iterator = odb.dbWirePathItr()
+    iterator.begin(wire)
+    path = odb.dbWirePath()
+    path_shape = odb.dbWirePathShape()
+    while iterator.getNextPath(path):
+        while iterator.getNextShape(path_shape):
+            shape = path_shape.shape
+            if shape.isVia():
+                via = shape.getTechVia() or shape.getVia()
+                x, y = path_shape.point.getX(), path_shape.point.getY()
+                for box in via.getBoxes():
+                    layer = box.getTechLayer()
+                    if layer is not None and layer.getName() in TRUNK_LAYERS:
+                        found.append((layer.getName(), x + box.xMin(), y + box.yMin(), x + box.xMax(),
+                                      y + box.yMax(), "via"))
+            else:
+                layer = shape.getTechLayer()
+                box = shape.getBox()
+                if layer.getName() in TRUNK_LAYERS:
+                    found.append((layer.getName(), box.xMin(), box.yMin(), box.xMax(), box.yMax(), "wire"))
+    rects = [tuple(wire.getData(index + k) for k in range(4)) for index in range(wire.length())
+             if wire.getOpcode(index) & 0x1f == WOP_RECT]
+    decoder = odb.dbWireDecoder()
+    decoder.begin(wire)
+    layer = None
+    point = None
+    count = 0
+    while True:
+        op = decoder.next()
+        if op == odb.dbWireDecoder.END_DECODE:
+            break
+        if op == odb.dbWireDecoder.PATH:
+            layer = decoder.getLayer()
+            point = None
+        elif op in (odb.dbWireDecoder.POINT, odb.dbWireDecoder.POINT_EXT):
+            point = decoder.getPoint() if op == odb.dbWireDecoder.POINT else decoder.getPoint_ext()[:2]
+        elif op in (odb.dbWireDecoder.VIA, odb.dbWireDecoder.TECH_VIA):
+            via = decoder.getTechVia() if op == odb.dbWireDecoder.TECH_VIA else decoder.getVia()
+            bottom, top = via.getBottomLayer(), via.getTopLayer()
+            layer = top if layer is not None and layer.getName() == bottom.getName() else bottom
+        elif op == odb.dbWireDecoder.RECT:
+            if count >= len(rects):
+                fail(f"unread patch in the wire of {net.getName()}")
+            x0, y0, x1, y1 = rects[count]
+            count += 1
+            if point is not None and layer is not None and layer.getName() in TRUNK_LAYERS:
+                found.append((layer.getName(), point[0] + x0, point[1] + y0, point[0] + x1, point[1] + y1, "patch"))
+    if count != len(rects):
+        fail(f"unread patch in the wire of {net.getName()}")
+    return found
+
+
+def special_boxes(net):
+    """Metal4 and Metal5 shapes of a net's special wiring, vias included."""
+    found = []
+    for swire in net.getSWires():
+        for box in swire.getWires():
+            if box.isVia():
+                via = box.getTechVia() or box.getBlockVia()
+                x, y = box.getViaXY()
+                for via_box in via.getBoxes():
+                    layer = via_box.getTechLayer()
+                    if layer is not None and layer.getName() in TRUNK_LAYERS:
+                        found.append((layer.getName(), x + via_box.xMin(), y + via_box.yMin(),
+                                      x + via_box.xMax(), y + via_box.yMax(), "special"))
+            elif box.getTechLayer().getName() in TRUNK_LAYERS:
+                found.append((box.getTechLayer().getName(), box.xMin(), box.yMin(), box.xMax(), box.yMax(),
+                              "special"))
+    return found
+
+
+def block_boxes(block):
+    """Metal4 and Metal5 pins and obstructions of the macros and partitions, in place, as
+    (owner, layer name, x0, y0, x1, y1, instance): the owner is the pin's net, or None for an obstruction."""
+    found = []
+    mirror = {"R0": (1, 1), "MX": (1, -1), "MY": (-1, 1), "R180": (-1, -1)}
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        if not master.isBlock():
+            continue
+        orient = inst.getOrient()
+        if orient not in mirror:
+            fail(f"{inst.getName()} is placed {orient}, which this check does not read")
+        sx, sy = mirror[orient]
+        ox, oy = inst.getOrigin()
+        boxes = [(None, box) for box in master.getObstructions()]
+        for iterm in inst.getITerms():
+            for mpin in iterm.getMTerm().getMPins():
+                boxes += [(iterm.getNet().getName() if iterm.getNet() else None, box) for box in mpin.getGeometry()]
+        for owner, box in boxes:
+            layer = box.getTechLayer()
+            if layer is None or layer.getName() not in TRUNK_LAYERS:
+                continue
+            xs = sorted((ox + sx * box.xMin(), ox + sx * box.xMax()))
+            ys = sorted((oy + sy * box.yMin(), oy + sy * box.yMax()))
+            found.append((owner, layer.getName(), xs[0], ys[0], xs[1], ys[1], inst.getName()))
+    return found
+
+
+def gap(a, b):
+    dx = max(0, max(a[0], b[0]) - min(a[2], b[2]))
+    dy = max(0, max(a[1], b[1]) - min(a[3], b[3]))
+    return math.hypot(dx, dy)
+
+
+def close_wires(block, trunks, dbu):
+    """Wires of the nets above the leaf level at full rule width that come nearer another net's Metal4 or
+    Metal5 shape than the rule's spacing, as {net name: [(gap um, rule um, layer, other)]}. An
+    obstruction of a macro or partition counts unless the wire also touches that instance's pin on the
+    same net, where it lands on the pin."""
+    tech = block.getDataBase().getTech()
+    bin_size = 5 * dbu
+    grid = collections.defaultdict(list)
+
+    def add(record):
+        _, layer, x0, y0, x1, y1, _ = record
+        for bx in range(x0 // bin_size, x1 // bin_size + 1):
+            for by in range(y0 // bin_size, y1 // bin_size + 1):
+                grid[(layer, bx, by)].append(record)
+
+    own = {}
+    for net in block.getNets():
+        shapes = special_boxes(net) if net.isSpecial() else wire_boxes(net)
+        for layer, x0, y0, x1, y1, kind in shapes:
+            add((net.getName(), layer, x0, y0, x1, y1, kind))
+        own[net.getName()] = shapes
+    pins = collections.defaultdict(list)
+    for owner, layer, x0, y0, x1, y1, inst in block_boxes(block):
+        add((owner, layer, x0, y0, x1, y1, f"{'pin' if owner else 'obstruction'} of {inst}"))
+        if owner:
+            pins[(owner, inst)].append((layer, x0, y0, x1, y1))
+    found = {}
+    for net in trunks:
+        rule = net.getNonDefaultRule()
+        if rule is None:
+            continue
+        name = net.getName()
+        for layer, x0, y0, x1, y1, kind in own[name]:
+            layer_rule = rule.getLayerRule(tech.findLayer(layer))
+            if kind != "wire" or layer_rule is None or min(x1 - x0, y1 - y0) < layer_rule.getWidth():
+                continue
+            spacing = layer_rule.getSpacing()
+            seen = set()
+            for bx in range((x0 - spacing) // bin_size, (x1 + spacing) // bin_size + 1):
+                for by in range((y0 - spacing) // bin_size, (y1 + spacing) // bin_size + 1):
+                    for other in grid.get((layer, bx, by), ()):
+                        if other[0] == name or id(other) in seen:
+                            continue
+                        seen.add(id(other))
+                        distance = gap((x0, y0, x1, y1), other[2:6])
+                        if distance >= spacing:
+                            continue
+                        if other[0] is None:
+                            inst = other[6].split(" of ", 1)[1]
+                            if any(pin[0] == layer and gap((x0, y0, x1, y1), pin[1:]) == 0
+                                   for pin in pins.get((name, inst), ())):
+                                continue
+                        found.setdefault(name, []).append(
+                            (distance / dbu, spacing / dbu, layer, f"{other[6]} of {other[0]}" if other[0] else other[6],
+                             (x0 / dbu, y0 / dbu)))
     return found
 
 
@@ -234,6 +409,11 @@ def main():
                                           f"bound {options.access * pins:.1f} um")
         if narrow:
             problems["narrow"].append(f"{name}: {sum(item[1] for item in narrow):.1f} um")
+
+    for name, close in sorted(close_wires(block, trunks, dbu).items()):
+        nearest = min(close)
+        problems["close"].append(f"{name}: {len(close)} gaps, nearest {nearest[0]:.3f} um against {nearest[1]:.3f} "
+                                 f"on {nearest[2]} to the {nearest[3]} at ({nearest[4][0]:.2f}, {nearest[4][1]:.2f})")
 
     unrouted_leaves = sum(1 for net in leaves if not segments(net, block))
     print(f"clock nets {len(trunks) + len(leaves)}: {len(trunks)} above the leaf level, {len(leaves)} leaf nets "

@@ -316,7 +316,7 @@ Starting utilization is the standard-cell area of the scan-inserted netlist at t
 Clock trees
 -----------
 
-A clock net is above the leaf level when it drives a clock-tree cell (buffer, inverter, clock gate, clock mux or delay cell) or a partition's clock pin. A leaf net drives only register and macro clock pins. No net mixes the two, so clock gates, muxes and the SRAMs' delayed clocks are fed from branches of their own, and a register that the tree builder leaves beside tree cells moves to a neighbouring leaf net. Every net above the leaf level is routed on Metal4 and Metal5 at double width and spacing, with only the pin-access via stacks off those layers (at most 3 um of wire in any segment and 3 um for each pin of the net in total). Tree cells are kept out of the TopMetal1 straps' via-stack columns, where no Metal2 or Metal4 track is free for a straight via stack. After the last detailed route of each level, these nets are routed again alone, with Metal4 and Metal5 as the only routing layers and every other net held in place, so that each of their pins is reached by a via stack; the other nets then give way to them, keeping the rule's spacing. Where the router narrows such a net towards a partition's clock pin, that wire is widened to the rule on the pin's centre line. Where two such nets meet on adjacent pins of one cell and their wide wires come too close there, each of those wires ends at the centre of its via instead of half a width past it. Antenna diodes on clock nets count as neither kind of load.
+A clock net is above the leaf level when it drives a clock-tree cell (buffer, inverter, clock gate, clock mux or delay cell) or a partition's clock pin. A leaf net drives only register and macro clock pins. No net mixes the two, so clock gates, muxes and the SRAMs' delayed clocks are fed from branches of their own, and a register that the tree builder leaves beside tree cells moves to a neighbouring leaf net. Every net above the leaf level is routed on Metal4 and Metal5 at double width and spacing, with only the pin-access via stacks off those layers (at most 3 um of wire in any segment and 3 um for each pin of the net in total). Tree cells are kept out of the TopMetal1 straps' via-stack columns, where no Metal2 or Metal4 track is free for a straight via stack. After the last detailed route of each level, these nets are routed again alone, with Metal4 and Metal5 as the only routing layers and every other net held in place, so that each of their pins is reached by a via stack; the other nets then give way to them, keeping the rule's spacing. Where the router narrows such a net towards a partition's clock pin, that wire is widened to the rule on the pin's centre line. Where two such nets meet on adjacent pins of one cell and their wide wires come too close there, each of them is routed again alone, with Metal2 to Metal5 and the other nets held at the rule's spacing, so that a hop within the access bound moves its via stack away from the other pin; the result with no marker and the least wire off Metal4 and Metal5 is kept. The rule's spacing holds from each full-width Metal4 and Metal5 wire of these nets to every shape of another net on the same layer, vias, special wiring and macro or partition pins and obstructions included (a wire that lands on a partition's clock pin overlaps that partition's obstruction there). Antenna diodes on clock nets count as neither kind of load.
 
 Power
 -----
@@ -374,7 +374,7 @@ The rules below hold at both levels. Each is measured either by a check of the s
      - ``set_timing_derate`` in the four SDC files
      - ``make check-derates``, with the sign-off ``sdc`` check for the 5 % on-chip variation
    * - clock routing
-     - nets above the leaf level on Metal4 and Metal5 at double width and spacing, with at most 3 um of wire off those layers in any segment and 3 um for each pin of the net in total, and no net that drives both tree cells and register or macro clock pins
+     - nets above the leaf level on Metal4 and Metal5 at double width and spacing, with at most 3 um of wire off those layers in any segment and 3 um for each pin of the net in total, the rule's spacing from each full-width wire to every other net's shape on the same layer, and no net that drives both tree cells and register or macro clock pins
      - the clock trees' non-default rule in the flow of each level
      - ``make check-clock-rule``
    * - data transition

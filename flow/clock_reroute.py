@@ -18,9 +18,13 @@ step runs on the routed database, after the last routing of the stage before it:
    which the second pass, holding the tree nets, cannot touch. A second call of the router on the
    tree nets' own wires (an incremental route) lost connections on wide-rule nets (DRT-0206) in a
    trial, so each pass routes them from their guides.
-   Where pass 3 leaves a marker between tree nets alone, each wide wire that ends on a via near it
-   ends at the via's centre instead of half a width past it (the link mux's two clock inputs at the
-   top, 0.48 um apart).
+   Where pass 3 leaves a marker between tree nets alone (the link mux's two clock inputs at the top,
+   0.48 um apart), each net of the marker is routed again alone, in a session of its own, with
+   Metal2 to Metal5 and every other tree net held at the rule's spacing, so that a short hop below
+   Metal4 can move its via stack away from the other pin. The result with no marker, within the
+   rule's access bound (a segment and a pin) and with the least wire below Metal4 is kept. If none
+   qualifies, each wide wire that ends on a via near the marker ends at the via's centre instead,
+   and the clock rule's check reports what is left.
 4. As 2, for any marker that 3 made; then antennas on the nets that gave way are repaired with the
    tree nets held.
 
@@ -31,6 +35,8 @@ with a segmentation fault writing access points back otherwise (seen in the firs
 import argparse
 import os
 import re
+import shutil
+import subprocess
 import sys
 import time
 
@@ -40,7 +46,7 @@ from openroad import Design, Tech
 TRUNK_LAYERS = ("Metal4", "Metal5")
 
 parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
-parser.add_argument("--step", choices=("first", "second", "third", "stuck", "fourth"), required=True,
+parser.add_argument("--step", choices=("first", "second", "third", "stuck", "stuck_net", "fourth"), required=True,
                     help="first: the tree nets routed again alone; second: the other nets give way; third: the "
                          "tree nets' own markers; stuck: wide wires ended at their vias at markers among tree nets; fourth: the "
                          "other nets give way again, and antennas")
@@ -60,6 +66,11 @@ parser.add_argument("--antenna-iterations", type=int, default=1, help="repair_an
 parser.add_argument("--antenna-rounds", type=int, default=3)
 parser.add_argument("--legalize", action="store_true", help="legalise the diodes after each repair")
 parser.add_argument("--flow-dir", default="flow")
+parser.add_argument("--access-layers", default="Metal2-Metal5",
+                    help="routing layers of a tree net left in a marker among tree nets by pass 3")
+parser.add_argument("--access", type=float, default=3.0,
+                    help="the rule's bound on wire below Metal4, in um a segment and a pin")
+parser.add_argument("--stuck-net", help="for --step stuck_net: the net to route again")
 parser.add_argument("--threads", type=int, required=True)
 parser.add_argument("--report", required=True)
 options = parser.parse_args()
@@ -403,14 +414,19 @@ def markers(path):
 report_base = options.report[:-4] if options.report.endswith(".rpt") else options.report
 
 
-def route_alone(nets, layers, iterations, tag):
-    """Every other net held; the given tree nets routed again from their guides on the given layers,
-    and their tapers widened. Returns the report's lines."""
+def route_alone(nets, layers, iterations, tag, widen_trees=False):
+    """Every other net held, the other tree nets widened by their rule's extra spacing if asked; the
+    given tree nets routed again from their guides on the given layers, and their tapers widened.
+    Returns the report's lines."""
     start = time.time()
     names = {net.getName() for net in nets}
     others = [net for net in block.getNets()
               if not net.isSpecial() and net.getWire() is not None and net.getName() not in names]
-    held = hold(others)
+    if widen_trees:
+        held = hold([net for net in others if net.getName() not in tree_names])
+        held += hold([net for net in others if net.getName() in tree_names], widen_rule_spacing=True)
+    else:
+        held = hold(others)
     for net in nets:
         odb.dbWire_destroy(net.getWire())
     clear_access_points()
@@ -511,23 +527,83 @@ if options.step in ("first", "third"):
     design.writeDb(options.out)
     with open(options.report, "w" if options.step == "first" else "a") as report:
         report.write("\n".join(lines) + "\n")
+elif options.step == "stuck_net":
+    # one tree net of a marker that pass 3 left among tree nets, routed alone with the access layers
+    # and the other tree nets held at the rule's spacing; the report gives its markers and its wire
+    # below Metal4, each rectangle's longer side taken as a segment's length
+    net = block.findNet(options.stuck_net or "")
+    if net is None or net.getName() not in tree_names:
+        sys.exit(f"clock reroute: {options.stuck_net} is not a tree net above the leaf level")
+    lines = route_alone([net], options.access_layers, None, "stuck_net", widen_trees=True)
+    below = [max(shape[4] - shape[2], shape[5] - shape[3]) / dbu for shape in wire_shapes(net)
+             if shape[0] == "rect" and shape[1].getName() not in TRUNK_LAYERS]
+    pins = len(list(net.getITerms())) + len(list(net.getBTerms()))
+    lines += [f"stuck_net_longest_below_um {max(below, default=0):.2f}",
+              f"stuck_net_total_below_um {sum(below):.2f}", f"stuck_net_pins {pins}"]
+    design.writeDb(options.out)
+    with open(options.report, "w") as report:
+        report.write("\n".join(lines) + "\n")
 elif options.step == "stuck":
     # 3b. tree nets that pass 3 left in a marker with each other or with themselves. At the top the
-    # link mux's two clock inputs stand 0.48 um apart, and the wide Metal4 wires that leave their via
-    # stacks run half a width past each via, close enough at the corner to break the spacing. Each
-    # wide wire that ends on a via next to such a marker ends at the via's centre instead, which
-    # leaves the via's own landing. A marker with a held net is left to pass 4, where that net gives
-    # way; routing these nets again with the signal layers instead left a 5.3 um Metal3 jog in the
-    # clean build of 6c46271.
+    # link mux's two clock inputs stand 0.48 um apart, so that the via stacks on its pins are too
+    # close for two wide wires to leave them at the rule's spacing. Each such net is routed again
+    # alone, each in a session of its own, with Metal2 to Metal5 and the other tree nets held at the
+    # rule's spacing, and the result with no marker, within the access bound and with the least wire
+    # below Metal4 is kept. In a trial on the top of the clean build of 6c46271, the link clock so
+    # routed took 1.7 um below Metal4 and the rule's spacing held; the test clock so routed took a
+    # 5.3 um Metal3 hop. Only if no net qualifies does each wide wire that ends on a via next to such
+    # a marker end at the via's centre instead, which brought the two nets within 0.33 um of each
+    # other (rule 0.42 um). A marker with a held net is left to pass 4, where that net gives way.
     markers_found = marker_boxes(report_base + "_third_drc.rpt")
     stuck = [(nets, layer, box) for nets, layer, box in markers_found if nets and nets <= tree_names]
     names = sorted(set().union(*[nets for nets, _, _ in stuck]))
     lines = [f"stuck_nets {len(names)}" + "".join(f" {name}" for name in names)]
-    truncated = 0
-    for name in names:
-        truncated += end_at_vias(block.findNet(name), [(layer, box) for nets, layer, box in stuck if name in nets])
-    lines.append(f"stuck_wire_ends_at_vias {truncated}")
-    design.writeDb(options.out)
+    candidates = []
+    for index, name in enumerate(names):
+        out = f"{report_base}_stuck_{index}.odb"
+        report = f"{report_base}_stuck_{index}.rpt"
+        for path in (out, report):
+            if os.path.exists(path):
+                os.remove(path)
+        command = [os.readlink("/proc/self/exe"), "-python", "-exit", "-no_splash", "-no_init",
+                   "-threads", str(options.threads), os.path.abspath(__file__), "--step", "stuck_net",
+                   "--stuck-net", name, "--odb", options.odb, "--out", out, "--report", report,
+                   "--ports", options.ports, "--signal-layers", options.signal_layers,
+                   "--clock-layers", options.clock_layers, "--access-layers", options.access_layers,
+                   "--diode", options.diode, "--fillers", options.fillers, "--flow-dir", options.flow_dir,
+                   "--threads", str(options.threads)]
+        with open(f"{report_base}_stuck_{index}.log", "w") as log:
+            code = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT).returncode
+        values = {}
+        if code == 0:
+            with open(report) as result:
+                for line in result:
+                    key, value = line.split(maxsplit=1)
+                    values[key] = value.strip()
+        needed = ("stuck_net_pass_markers", "stuck_net_longest_below_um", "stuck_net_total_below_um",
+                  "stuck_net_pins")
+        if code != 0 or any(key not in values for key in needed):
+            lines.append(f"stuck_candidate {name} failed (exit {code})")
+            continue
+        markers_left = int(values["stuck_net_pass_markers"])
+        longest = float(values["stuck_net_longest_below_um"])
+        total = float(values["stuck_net_total_below_um"])
+        pins = int(values["stuck_net_pins"])
+        fits = markers_left == 0 and longest <= options.access and total <= options.access * pins
+        lines.append(f"stuck_candidate {name} markers {markers_left} longest_below_um {longest:.2f} "
+                     f"total_below_um {total:.2f} pins {pins} {'fits' if fits else 'rejected'}")
+        if fits:
+            candidates.append((total, name, out))
+    if candidates:
+        total, name, out = min(candidates)
+        lines.append(f"stuck_rerouted {name}")
+        shutil.copyfile(out, options.out)
+    else:
+        truncated = 0
+        for name in names:
+            truncated += end_at_vias(block.findNet(name), [(layer, box) for nets, layer, box in stuck if name in nets])
+        lines.append(f"stuck_wire_ends_at_vias {truncated}")
+        design.writeDb(options.out)
     with open(options.report, "a") as report:
         report.write("\n".join(lines) + "\n")
 elif options.step in ("second", "fourth"):

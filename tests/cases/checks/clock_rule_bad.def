@@ -42,7 +42,7 @@ PINS 1 ;
         + LAYER Metal4 ( -200 0 ) ( 200 400 )
         + PLACED ( 24960 0 ) N ;
 END PINS
-NETS 7 ;
+NETS 8 ;
     - clk ( PIN clk ) ( root A ) + USE CLOCK + NONDEFAULTRULE clock_2w2s
       + ROUTED Metal4 ( 24960 0 ) ( * 20580 )
       NEW Metal3 TAPER ( 24960 20580 ) ( 12960 * )
@@ -60,5 +60,7 @@ NETS 7 ;
     - clk_side ( side X ) ( b3 A ) + USE CLOCK + NONDEFAULTRULE clock_2w2s ;
     - clk_b3 ( b3 X ) ( ff3 CLK ) ( ff3 D ) + USE CLOCK
       + ROUTED Metal2 ( 33600 69720 ) ( * 84840 ) ;
+    - near
+      + ROUTED Metal5 ( 40000 23280 ) ( 50000 * ) ;
 END NETS
 END DESIGN

@@ -27,7 +27,7 @@ PINS 1 ;
         + LAYER Metal4 ( -200 0 ) ( 200 400 )
         + PLACED ( 24960 0 ) N ;
 END PINS
-NETS 3 ;
+NETS 4 ;
     - clk ( PIN clk ) ( root A ) + USE CLOCK + NONDEFAULTRULE clock_2w2s
       + ROUTED Metal4 ( 24960 0 ) ( * 20580 )
       NEW Metal3 TAPER ( 24960 20580 ) ( 22560 * )
@@ -40,5 +40,7 @@ NETS 3 ;
       + ROUTED Metal2 ( 73440 20580 ) ( * 62160 )
       NEW Metal3 ( 61920 54600 ) ( 73440 * )
       NEW Metal3 ( 61920 62160 ) ( 73440 * ) ;
+    - far
+      + ROUTED Metal5 ( 40000 23400 ) ( 50000 * ) ;
 END NETS
 END DESIGN
