@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work against the requirements, by working concrete cases through it: area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards. A second review of the plan added cases C1 to C4. Each finding below was shown with a failing case, and the plan was changed as stated. The last column names the testbench run (``+test=NAME``) or flow run that covers it.
+The plan was reviewed before design work against the requirements, by working concrete cases through it: area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards. A second review of the plan added cases C1 to C4. Findings V1 to V3 came from the review of the landed work, and F1 to F7 from the review of the first full pass against the requirements and the locked limits. Each finding below was shown with a failing case, and the plan was changed as stated. The last column names the testbench run (``+test=NAME``) or flow run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -102,3 +102,38 @@ The plan was reviewed before design work against the requirements, by working co
      - minor
      - The bench adds detections at samples limited to -4096, with peaks chosen so that any one-bit change of the limited derivative moves the fine time, and one detection sample at -4095 (``pulses``). It adds a core reset after every partition has dropped records, with the counters read back as zero (``overflow``), and a core reset 0.5 ns after the link half of a joint reset ends, after which the FIFO must carry records again (``link_reset``).
      - ``signoff run --only mutants`` of both levels on the RTL with V1's change, default draw and seeds 1 to 3. The top catches 30, 27, 27 and 27 of 30 and 20, 17, 17 and 19 of 20, the partition 27, 30, 30 and 28 of 30 and 16, 19, 17 and 19 of 20.
+   * - F1
+     - Starting utilization was 49.6 % in the partition and 41.1 % at the top by the flow's count, against 54 % and 50 %, and the floorplan checks bounded it only from above, so an oversized outline passed.
+     - blocking
+     - Outline from the targets (1237 x 800 um and 2694 x 2540 um), die-area ceilings in the limits, and floorplan checks that hold each level to its target within one point, the top's plain channels left out as the specification defines.
+     - The floorplan checks (the partition's in ``make ci``, both levels' in the flow), seen to fail on the old outline (``runs/outline.rst``); release build of 977642d: 53.6 % and 50.1 %, and ``goals`` in both sign-off runs (989,600 and 6,842,760 um2 under 992,000 and 6,860,000).
+   * - F2
+     - The clock routing rule had 105 problems in the partition and 115 at the top: segments off Metal4 and Metal5, and nets driving both registers and clock gates, which the router kept off the clock layers.
+     - blocking
+     - Leaf nets drive only register and macro clock pins; trees built so that no net mixes the two; every net above the leaf level routed again alone on Metal4 and Metal5 at the rule after the last detailed route; the check bounds each net's total wire off those layers and measures the rule's spacing.
+     - ``make check-clock-rule`` in the release build of 977642d: 0 problems on 274 nets in the partition and 261 at the top, spacing included (``runs/clock_rule.rst``).
+   * - F3
+     - The README called the design signed off while three own checks failed.
+     - serious
+     - The README's status states what is open until every own check passes.
+     - The README at each landing; it declares sign-off only from the release build, where ``make signoff`` exited 0.
+   * - F4
+     - Sign-off fed both grids over all their top straps, so the 0.022 % and 0.043 % drops and the IR share check tested nothing.
+     - serious
+     - Real feed points as ``power.sources``: the top's TopMetal2 strap ends where the chip's supply reaches the block, and the partition's TopMetal1 pins where the top's grid lands.
+     - ``ir`` in both sign-off runs and ``make check-ir-share``, release build: 0.028 % in the partition (share 1.2 %) and 0.273 % at the top (share 0.8 %) (``runs/power.rst``).
+   * - F5
+     - The late cell derate was 1.11, the sum of 5 % on-chip variation and 6 % aging, where the two compound to 1.113; the derate check compared the SDC with a copy of its own value.
+     - minor
+     - 1.113 in the specification's derate table and in every SDC; the check takes its expected values from the specification, within 0.001.
+     - ``make check-derates``, 12 runs passing in the release build, seen to fail on a partition SDC with 1.11 (``tests/cases/checks``).
+   * - F6
+     - Flat hold was -0.006 ns on a partition scan hop, 31 ps worse than sign-off's figure for the block; hold repair at global route added 5 cells for 330 endpoints under its margin; shift skew was 0.820 ns through the link mux's test input.
+     - serious
+     - The cause of the 31 ps found (two copies of the cell Liberty) and the 16 ps (boundary nets left unannotated); the flat check times the top's real trunk at each partition pin, while the partition's constraints keep the ``sg13g2_buf_4`` driver that the limits prescribe (0.3 ps on the hop); a hold repair on the routed partition; shift balancing from the test input's arrival.
+     - ``make check-flat-timing`` and ``make check-clock-tree`` at both corners and modes, release build: setup +0.480 ns, hold +0.032 ns, skew across the hierarchy 0.447 ns in both modes (``runs/flat_timing.rst``, ``runs/clock_skew.rst``).
+   * - F7
+     - A stricter antenna deck found ratios of 203 to 259 inside the partition against 200.
+     - minor
+     - Diodes joined below the offending layer, the deck run by ``make signoff``, ratios from 200 to 220 listed.
+     - ``make check-antenna`` on both GDS, release build: nothing over 220; 211.3 on 2 gate areas in the partition and 213.3 on 2 of the top's own (``runs/antenna.rst``).

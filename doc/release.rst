@@ -32,3 +32,8 @@ Hand-off views and their checks
      - the sign-off runs (the ``sdc`` and ``constrained`` checks), which read the flow's constraints that the hand-off copies unchanged, and ``make check-handoff``, which reads both modes with the views
 
 The sign-off runs are ``signoff run`` on each level's configuration, made by ``make signoff`` with the project's own checks after them. ``make check-antenna`` and ``make check-em-grid`` read the final layouts and the sign-off runs, not the hand-off folder, so they cover the views only while the hand-off is written from those same databases.
+
+Release 1.0
+-----------
+
+Release 1.0 is declared in the README. Its design, flow and checks are those of commit 977642d. ``make signoff SIGNOFF_ARGS=--record`` from a clean clone of that commit with an empty build folder (4 threads) gave SIGNOFF PASS at both levels with every own check passing, ``signoff run --release`` on the same build gave SIGNOFF PASS at both levels with nothing pending, and ``make handoff`` on it wrote every view above, which ``make check-handoff`` read back with PASS (``runs/runs.rst``).

@@ -176,3 +176,79 @@ After the final build: the two wires ended at their vias
 In the clean build's top, pass 3 left one marker between tree nets alone: ``link_clk``'s wide Metal4 wire ran 0.2 um past its via on the link mux's A0 pin, to x 1849.16 um, and ``clk_link_test_3``'s began 0.2 um below its via on A1, at y 1393.36 um, 0.08 um apart at the corner (``build/fex_top/8_1_clock_third_drc.rpt``). The via landings themselves (0.29 um squares) stand 0.23 um apart. The pass for such markers now ends each wide wire that ends on a via next to the marker at the via's centre instead (``end_at_vias`` in ``flow/clock_reroute.py``, commit fb20199) and routes nothing again.
 
 Run on that build's top database from pass 3 on (``/var/cache/argus-exp-clk/c6``, 8 threads): two wire ends changed, pass 4 with 0 markers and no antenna round, no net in pieces, and the clock-rule check PASS with 0 problems on the top's 261 nets (longest pin access 0.00 um). Sign-off's ``routing``, ``antenna``, ``lvs`` and ``drc`` checks passed on it (``signoff run --only``, with the top's GDS streamed from the new DEF and the clean build's partition). A whole ``signoff run`` of the top on that database then gave SIGNOFF PASS (30 checks; setup +0.712 ns, hold +0.032 ns, as in the clean build). The project's own checks other than the clock rule were not run on it, and no clean build of the flow with this change (fb20199) has been run yet; until one is, the item stays open with the clean build's figure.
+
+The rule's spacing measured, and the link mux's inputs routed one at a time
+---------------------------------------------------------------------------
+
+Until then no check measured the rule's double spacing on the final layout. ``checks/clock_routing.py`` now measures it (commit 977642d): every full-width Metal4 and Metal5 wire of a net above the leaf level against every other net's shape on the same layer (wires, vias, the router's patches, special wiring, and the pins and obstructions of macros and partitions; a wire that lands on a partition's clock pin overlaps that partition's obstruction there and is not counted). Run on the databases at hand:
+
+.. list-table::
+   :header-rows: 1
+
+   * - database
+     - ``fex_part``
+     - ``fex_top``
+   * - clean build of 6c46271 (recorded above)
+     - 0 gaps below 0.42 um; nearest 0.420 um
+     - 0 gaps (the 2 access-bound problems stand)
+   * - the same top from pass 3 with the wire ends at vias (fb20199)
+     -
+     - FAIL: ``clk_link_test_3`` 0.329 um from ``link_clk``'s via on Metal4, ``link_clk`` 0.356 um from ``clk_link_test_3``'s wire (rule 0.42 um)
+
+So the fix of fb20199 met the access bound by giving up the spacing at the mux. The two via landings stand 0.48 um apart in x and 0.42 um in y; two wide wires that leave them on Metal4, or one wide wire that passes the other's landing, cannot keep 0.42 um. One of the two via stacks has to move away, and only a hop below Metal4 within the access bound can move it.
+
+Three ways were tried on the top's pass-3 database of the clean build of 6c46271 (``/var/cache/argus-exp-clk/c7`` and ``c8``, 2 and 3 threads):
+
+.. list-table::
+   :header-rows: 1
+
+   * - stuck pass
+     - markers
+     - wire below Metal4
+     - clock-rule check
+   * - ``clk_link_test_3`` routed alone on Metal4 and Metal5, ``link_clk`` held at the rule's spacing
+     - 2 (a short and a spacing marker at A1, where ``link_clk``'s widened wire covers the only landing)
+     -
+     - not run
+   * - ``clk_link_test_3`` routed alone on Metal2 to Metal5, the other tree nets held at the rule's spacing
+     - 0
+     - 5.3 um Metal3 segment, 8.2 um for 2 pins
+     - FAIL, access bound
+   * - ``link_clk`` routed alone on Metal2 to Metal5, the other tree nets held at the rule's spacing
+     - 0
+     - 1.68 um at most
+     - PASS, spacing included
+
+The stuck pass now does the last two in turn, each net of a marker among tree nets in a session of its own, and keeps the result with no marker, within the access bound and with the least wire below Metal4; the wire ends at vias remain only as the fallback when no net qualifies (``flow/clock_reroute.py``, commit 977642d).
+
+
+Release build
+-------------
+
+``make signoff SIGNOFF_ARGS=--record`` from a clean clone of 977642d, with an empty build folder, on 4 threads (``/var/cache/argus-clean9``, about 2 hours 10 minutes), exit 0:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - markers after passes 1, 2, 3, stuck, 4
+     - stuck pass
+     - antenna rounds, violations
+     - tree wire off Metal4 and Metal5 after (um)
+     - clock-rule check
+   * - ``fex_part``
+     - 100, 0, 0, none stuck, 0
+     -
+     - 0, 0
+     - 0
+     - PASS, 0 problems on 274 nets, spacing included, longest pin access 0.00 um
+   * - ``fex_top``
+     - 230, 0, 2 (``link_clk``, ``clk_link_test_3``), 0, 0
+     - ``clk_link_test_3`` rejected (5.48 um longest, 8.82 um for 2 pins); ``link_clk`` kept (1.88 um, 4.40 um, each rectangle's longer side)
+     - 0, 0
+     - 4.4 (Metal2 3.2, Metal3 1.2)
+     - PASS, 0 problems on 261 nets, spacing included, longest pin access 1.68 um
+
+Both levels gave SIGNOFF PASS (28 and 29 checks), with no routing marker and clean DRC and LVS, and every own check passed; ``signoff run --release`` on the same build then gave SIGNOFF PASS at both levels (29 and 30 checks) with nothing pending. The rule is closed at both levels. A second clean build of 977642d on 8 threads (``/var/cache/argus-clean10``) gave the same stuck-pass choice, the same clock-rule result and the same sign-off figures, and also exited 0.
+
+What the check still does not see: it measures spacing from full-width wires only, so a wire that the router narrowed and the flow did not widen would be counted as narrow, not measured for spacing (there is none in this build); and it does not measure the spacing of a tree net's own via landings, which the pin-access exception leaves at the layers' own rules.

@@ -68,3 +68,5 @@ In the clean build of 2c22f2b the flat check failed on setup (-0.377 ns at the s
 The flat worst setup, +0.472 ns, is the partition's own worst path (sign-off of ``fex_part`` reads +0.472 ns); the worst flat hold, +0.044 ns in shift at the fast corner, equals the top's sign-off figure (+0.0437 ns).
 
 In the ``make signoff SIGNOFF_ARGS=--record`` run from a clean clone of 6c46271, whose clock nets above the leaf level were routed again on Metal4 and Metal5 at both levels (``clock_rule.rst``), ``make check-flat-timing`` gave setup +0.480 ns (func, slow) and hold +0.032 ns (func and shift, fast); the top's own sign-off hold fell from +0.044 to +0.032 ns with it.
+
+The release build, ``make signoff SIGNOFF_ARGS=--record`` from a clean clone of 977642d, gave the same: setup +0.480 ns (func, slow), hold +0.032 ns (func and shift, fast), clock skew across the hierarchy 0.447 ns in both modes (slow corner) and clock slew 0.204 ns.

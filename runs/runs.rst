@@ -296,5 +296,35 @@ Each row is one run of a level's flow or of its sign-off, on 4 threads. Setup WN
      - 0
      -
      - ``clock_rule.rst``
+   * - top: the stuck pass routing each stuck tree net alone within the access bound, from pass 3 of the clean build of 6c46271 (``/var/cache/argus-exp-clk/c8``, 3 threads)
+     - 977642d
+     - clock rule 0 problems, the rule's spacing included (``link_clk`` kept, 1.68 um below Metal4); pass 4 with 0 markers, no net in pieces
+     -
+     -
+     -
+     -
+     - 0
+     -
+     - ``clock_rule.rst``
+   * - ``make signoff SIGNOFF_ARGS=--record`` from a clean clone (``/var/cache/argus-clean9``), then ``signoff run --release`` and ``make handoff`` on it: release 1.0
+     - 977642d
+     - both levels SIGNOFF PASS, ``--release`` SIGNOFF PASS with nothing pending, every own check passes, ``make handoff`` and ``make check-handoff`` pass
+     - +0.480, +0.712
+     - 0, 0
+     - +0.051, +0.032
+     - 0
+     - 0
+     - 355,495, 371,838
+     - ``clock_rule.rst``, ``final_paths.rst``, ``signoff.csv``
+   * - the same on 8 threads (``/var/cache/argus-clean10``), ``make signoff`` only
+     - 977642d
+     - exit 0, the same figures and the same stuck-pass choice
+     - +0.480, +0.712
+     - 0, 0
+     - +0.051, +0.032
+     - 0
+     - 0
+     - 355,495, 371,838
+     - ``clock_rule.rst``
 
 ``signoff.csv`` holds the figures of the last recorded sign-off run of each level.

@@ -25,7 +25,7 @@ fex_top,exceptions,13
 fex_top,hold_slack_ns,0.031744
 fex_top,max_delays_ns,8.333
 fex_top,period_ns,8.333
-fex_top,power_mw,94.5149
+fex_top,power_mw,94.5147
 fex_top,setup_slack_ns,0.711674
 fex_top,synth_cells,15836
 fex_top,timed_endpoints,13709
