@@ -1,7 +1,7 @@
 include flow/common.mk
 
 .DEFAULT_GOAL := all
-.PHONY: all part part-views part-final ci ci-model ci-bench ci-early ci-part clean-part
+.PHONY: all part part-views part-final ci ci-model ci-resume ci-bench ci-early ci-part clean-part
 
 PART := fex_part
 PART_DIR := $(BUILD)/$(PART)
@@ -155,10 +155,15 @@ $(eval $(call stamp,$(PART_DIR)/8_views.md5,$(PART_DIR)/final.odb $(PART_SDC) fl
 SIGNOFF ?= signoff
 CI_GROUPS ?= lock,design,bench,coverage,mutants
 
-ci: ci-model ci-bench ci-part ci-early
+ci: ci-model ci-resume ci-bench ci-part ci-early
 
 ci-model:
 	$(PYTHON) model/test_fex_model.py
+
+# the output FIFO's resume bound after a core reset alone, in RTL only, since the bench that
+# signoff runs also drives the netlists and cannot see the write side's full flag
+ci-resume:
+	sh tests/resume/run.sh $(BUILD)/tests/resume
 
 ci-bench:
 	$(SIGNOFF) run signoff/fex_top.toml --only $(CI_GROUPS) --out $(BUILD)/signoff/ci_fex_top

@@ -96,7 +96,7 @@ The plan was reviewed before design work against the requirements, by working co
      - A write side that goes from cleared straight to run once it sees the read side in ready (mutant 98 of the top's default draw) passed every run, because no bound on resuming after a reset was given. After a link reset alone it presents held records at ``link_clk`` edge 18 or 19 after the release instead of 15 or 16.
      - minor
      - Each reset's minimum length and the edge by which the output FIFO has resumed are given in the specification's section on clocks, resets and modes, and the minimum lengths in the interface's reset table.
-     - ``link_reset`` and ``resets``: after every link reset alone with records held in the derandomizers, the first frame header must come by ``link_clk`` edge 16. Mutant 98 is caught by ``link_reset``.
+     - ``link_reset`` and ``resets``: after every link reset alone with records held in the derandomizers, the first frame header must come by ``link_clk`` edge 16. Mutant 98 is caught by ``link_reset``. The core reset's bound, on the write side's full flag, is checked in RTL by the resume test of ``make ci`` (``tests/resume``), since the bench also drives the netlists.
    * - V3
      - Mutant draws other than the default caught too few. The top's draw with seed 2 caught 25 of 30, and the survivors of the other draws included bits of the derivative and of the limit compare at a sample limited to -4096, a drop counter that a core reset did not clear, and a write side that leaves run while it still sees the read side in ready.
      - minor
