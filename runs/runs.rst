@@ -336,5 +336,15 @@ Each row is one run of a level's flow or of its sign-off, on 4 threads. Setup WN
      - 0
      - 355,495, 371,838
      - ``clock_rule.rst``
+   * - the release commit again on 4 threads, the default (``/var/cache/argus-clean12``)
+     - 717f194
+     - exit 0, the same figures and stuck-pass choice, ``runs/signoff.csv`` unchanged; ``make check-handoff`` PASS
+     - +0.480, +0.712
+     - 0, 0
+     - +0.051, +0.032
+     - 0
+     - 0
+     - 355,495, 371,838
+     - ``clock_rule.rst``
 
 ``signoff.csv`` holds the figures of the last recorded sign-off run of each level.
