@@ -155,7 +155,7 @@ $(eval $(call stamp,$(PART_DIR)/8_views.md5,$(PART_DIR)/final.odb $(PART_SDC) fl
 SIGNOFF ?= signoff
 CI_GROUPS ?= lock,design,bench,coverage,mutants
 
-ci: ci-model ci-resume ci-bench ci-part ci-early
+ci: ci-model ci-resume ci-saturation ci-bench ci-eco-bench ci-part ci-early
 
 ci-model:
 	$(PYTHON) model/test_fex_model.py
@@ -182,7 +182,10 @@ clean-part:
 	rm -rf $(PART_DIR)
 
 -include flow/top/top.mk
+-include flow/eco.mk
+-include tests/saturation/saturation.mk
 -include model/murphi/model.mk
 -include checks/checks.mk
+-include checks/exceptions.mk
 -include checks/views.mk
 -include flow/release.mk

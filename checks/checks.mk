@@ -25,6 +25,8 @@ CHECK_TOP_REPORT ?= $(or $(BUILD),build)/signoff/fex_top/report.json
 CHECK_PART_CLOCKS ?= core_clk
 CHECK_TOP_CLOCKS ?= core_clk link_clk
 CHECK_CORNERS := slow typ fast
+# design descriptions of the RTL checked: empty for 1.0, _eco for the patched copy of 1.1
+CHECK_RELEASE ?=
 
 # The final stage has its own netlists and the hand-off's parasitics, extracted after routing with
 # the capacitance spread by corner as sign-off spreads it.
@@ -116,15 +118,15 @@ check-scan-top: $(CHECK_VIEW_FILES)
 
 # 2 four-state reset, RTL and netlist
 check-xreset-part: $(CHECK_VIEW_FILES)
-	$(call check_run,check-xreset-part,$(CHECK_PYTHON) checks/xreset.py --level part \
+	$(call check_run,check-xreset-part,$(CHECK_PYTHON) checks/xreset.py --level part --release '$(CHECK_RELEASE)' \
 	  --out $(CHECK_BUILD)/xreset_part_rtl --timeout $(CHECK_TIMEOUT); first=$$?; \
 	  $(CHECK_PYTHON) checks/xreset.py --level part --netlist $(CHECK_PART_NETLIST) \
 	  --out $(CHECK_BUILD)/xreset_part_netlist --timeout $(CHECK_TIMEOUT) && exit $$first)
 
 check-xreset-top: $(CHECK_VIEW_FILES)
-	$(call check_run,check-xreset-top,$(CHECK_PYTHON) checks/xreset.py --level top \
+	$(call check_run,check-xreset-top,$(CHECK_PYTHON) checks/xreset.py --level top --release '$(CHECK_RELEASE)' \
 	  --out $(CHECK_BUILD)/xreset_top_rtl --timeout $(CHECK_TIMEOUT); first=$$?; \
-	  $(CHECK_PYTHON) checks/xreset.py --level top --netlist $(CHECK_TOP_NETLIST) \
+	  $(CHECK_PYTHON) checks/xreset.py --level top --release '$(CHECK_RELEASE)' --netlist $(CHECK_TOP_NETLIST) \
 	  --part-netlist $(CHECK_PART_NETLIST) --out $(CHECK_BUILD)/xreset_top_netlist --timeout $(CHECK_TIMEOUT) \
 	  && exit $$first)
 
@@ -173,4 +175,5 @@ check-antenna:
 	  [ $$part -eq 0 ] && [ $$top -eq 0 ])
 
 checks-all: check-scan-part check-scan-top check-xreset-part check-xreset-top check-flat-timing \
-  check-clock-tree check-tm2 check-clock-rule check-derates check-ir-share check-antenna check-em-grid
+  check-clock-tree check-tm2 check-clock-rule check-derates check-ir-share check-antenna check-em-grid \
+  check-exceptions

@@ -45,13 +45,253 @@ proc table {name} {
 # every view of both levels, whatever this session reads
 foreach design [list $part $top] {
   foreach name [list $design.gds $design.lef $design.v $design.physical.v $design.scan_chains.tsv \
-    $design.scan_order.tsv $design.func.sdc $design.shift.sdc] {
+    $design.scan_order.tsv] {
     view $name
   }
   foreach corner $::env(CORNERS) {
     view ${design}_$corner.lib
     view $design.$corner.spef
+    foreach mode {func shift} {
+      view $design.$mode.$corner.sdc
+    }
   }
+}
+
+# Statements of a LEF abstract: the macro's own, its pins with their shapes, and its obstructions,
+# with lengths in database units, and each pin's antenna data apart. A line not read fails.
+proc read_abstract {path} {
+  set file [open $path]
+  set lines [split [read $file] "\n"]
+  close $file
+  set unit 0
+  set section library
+  set macro ""
+  set statements {}
+  set pins {}
+  set number 0
+  foreach line $lines {
+    incr number
+    set words [regexp -all -inline {\S+} [regsub {#.*$} $line {}]]
+    if {![llength $words]} {
+      continue
+    }
+    set key [lindex $words 0]
+    set ended [expr {[lindex $words end] eq ";"}]
+    set values [lrange $words 1 end-1]
+    switch -- $section {
+      library {
+        if {$key in {VERSION BUSBITCHARS DIVIDERCHAR} && $ended} {
+          continue
+        } elseif {$key eq "UNITS" && [llength $words] == 1} {
+          set section units
+          continue
+        } elseif {$key eq "MACRO" && [llength $words] == 2 && $unit > 0} {
+          set macro [lindex $words 1]
+          set section macro
+          continue
+        } elseif {$words eq {END LIBRARY}} {
+          set section done
+          continue
+        }
+      }
+      units {
+        if {[lrange $words 0 1] eq {DATABASE MICRONS} && $ended && [string is integer -strict [lindex $words 2]]} {
+          set unit [lindex $words 2]
+          continue
+        } elseif {[llength $words] == 1 && $ended} {
+          continue
+        } elseif {$words eq {END UNITS}} {
+          set section library
+          continue
+        }
+      }
+      macro {
+        if {$key in {FOREIGN CLASS ORIGIN SYMMETRY SITE} && $ended} {
+          lappend statements [join $words " "]
+          continue
+        } elseif {$key eq "SIZE" && [llength $words] == 5 && [string is double -strict [lindex $words 1]] \
+          && [string is double -strict [lindex $words 3]]} {
+          lappend statements "SIZE [expr {round([lindex $words 1] * $unit)}] [expr {round([lindex $words 3] * $unit)}]"
+          continue
+        } elseif {$key eq "PIN" && [llength $words] == 2} {
+          set pin [lindex $words 1]
+          dict set pins $pin [dict create direction "" use SIGNAL gate {} diff {} model OXIDE1 layers {}]
+          set section pin
+          continue
+        } elseif {$key eq "OBS" && [llength $words] == 1} {
+          set owner OBS
+          set section shapes
+          set layer ""
+          continue
+        } elseif {$words eq [list END $macro]} {
+          set section library
+          continue
+        }
+      }
+      pin {
+        if {$key in {DIRECTION USE SHAPE} && [llength $words] == 3 && $ended} {
+          dict set pins $pin [string tolower $key] [lindex $words 1]
+          lappend statements "PIN $pin $key [lindex $words 1]"
+          continue
+        } elseif {$key eq "ANTENNAMODEL" && [llength $words] == 3 && $ended} {
+          dict set pins $pin model [lindex $words 1]
+          continue
+        } elseif {$key in {ANTENNAGATEAREA ANTENNADIFFAREA} && $ended && [llength $values] in {1 3}
+            && [string is double -strict [lindex $values 0]]
+            && ([llength $values] == 1 || [lindex $values 1] eq "LAYER")} {
+          set kind [expr {$key eq "ANTENNAGATEAREA" ? "gate" : "diff"}]
+          if {$kind eq "gate" && [dict get $pins $pin model] ne "OXIDE1"} {
+            fail "$path line $number: gate area of pin $pin under the model [dict get $pins $pin model],\
+              which the kit does not define"
+          }
+          dict with pins $pin {
+            lappend $kind [list [lindex $values 0] [lindex $values 2]]
+          }
+          continue
+        } elseif {[string match ANTENNA* $key] && $ended} {
+          continue
+        } elseif {$key eq "PORT" && [llength $words] == 1} {
+          set owner "PIN $pin"
+          set section shapes
+          set layer ""
+          continue
+        } elseif {$words eq [list END $pin]} {
+          set section macro
+          continue
+        }
+      }
+      shapes {
+        if {$key eq "LAYER" && [llength $words] == 3 && $ended} {
+          set layer [lindex $words 1]
+          if {$owner ne "OBS"} {
+            dict with pins $pin {
+              lappend layers $layer
+            }
+          }
+          continue
+        } elseif {$key in {RECT POLYGON} && $ended && $layer ne "" && [llength $values] >= 4
+            && [llength $values] % 2 == 0 && [lsearch -not [lmap v $values {string is double -strict $v}] 1] < 0} {
+          lappend statements "$owner $layer $key [lmap v $values {expr {round($v * $unit)}}]"
+          continue
+        } elseif {$words eq {END}} {
+          set section [expr {$owner eq "OBS" ? "macro" : "pin"}]
+          continue
+        }
+      }
+    }
+    fail "$path line $number not read: [string trim $line]"
+  }
+  if {$section ne "done" || $macro eq ""} {
+    fail "$path ends inside $section"
+  }
+  return [dict create macro $macro statements $statements pins $pins]
+}
+
+if {$level eq "abstract"} {
+  read_lef $::env(KIT_TECH_LEF)
+  set tech [[ord::get_db] getTech]
+
+  # antenna data on every signal pin of both abstracts, from the pin's own layer upwards
+  foreach design [list $part $top] {
+    set abstract [read_abstract [view $design.lef]]
+    if {[dict get $abstract macro] ne $design} {
+      fail "$design.lef holds the macro [dict get $abstract macro]"
+    }
+    set signals 0
+    set layered 0
+    dict for {pin data} [dict get $abstract pins] {
+      if {[dict get $data use] in {POWER GROUND}} {
+        continue
+      }
+      incr signals
+      set direction [dict get $data direction]
+      if {![llength [dict get $data layers]]} {
+        fail "$design.lef: pin $pin has no shape"
+      }
+      set lowest [tcl::mathfunc::min {*}[lmap name [dict get $data layers] {
+        set layer [$tech findLayer $name]
+        if {$layer eq "NULL"} {
+          fail "$design.lef: pin $pin has a shape on $name, which the kit does not define"
+        }
+        $layer getRoutingLevel
+      }]]
+      foreach kind {gate diff} {
+        foreach entry [dict get $data $kind] {
+          lassign $entry area name
+          set layer [expr {$name eq "" ? "NULL" : [$tech findLayer $name]}]
+          if {$area <= 0} {
+            fail "$design.lef: pin $pin has a $kind area of $area um2"
+          }
+          if {$layer eq "NULL" || [$layer getType] ne "ROUTING" || [$layer getRoutingLevel] < $lowest} {
+            fail "$design.lef: the $kind area of pin $pin is given on '$name', not on a routing layer at or above\
+              the pin's own"
+          }
+        }
+        if {[llength [dict get $data $kind]] > 1} {
+          incr layered
+        }
+      }
+      if {$direction eq "INPUT" && ![llength [dict get $data gate]]
+          || $direction eq "OUTPUT" && ![llength [dict get $data diff]]
+          || $direction eq "INOUT" && ![llength [concat [dict get $data gate] [dict get $data diff]]]} {
+        fail "$design.lef: $direction pin $pin has no\
+          [expr {$direction eq "OUTPUT" ? "ANTENNADIFFAREA" : "ANTENNAGATEAREA"}]"
+      }
+      if {$direction ni {INPUT OUTPUT INOUT}} {
+        fail "$design.lef: pin $pin has no direction"
+      }
+    }
+    if {!$signals} {
+      fail "$design.lef has no signal pin"
+    }
+    dict set abstracts $design $abstract
+    puts "abstract $design: antenna data on every one of $signals signal pins, $layered areas given on more than\
+      one layer"
+  }
+
+  # The partition's abstract must stay that of release 1.0, since the top was built on it; its
+  # antenna data are new.
+  set reference [read_abstract $::env(CHECK_PART_LEF_REFERENCE)]
+  set counts {}
+  foreach statement [dict get $abstracts $part statements] {
+    dict incr counts $statement 1
+  }
+  foreach statement [dict get $reference statements] {
+    dict incr counts $statement -1
+  }
+  set added {}
+  set missing {}
+  dict for {statement count} $counts {
+    if {$count > 0} {
+      lappend added $statement
+    } elseif {$count < 0} {
+      lappend missing $statement
+    }
+  }
+  if {[llength $added] || [llength $missing]} {
+    fail "$part.lef differs from $::env(CHECK_PART_LEF_REFERENCE) in pins, shapes or obstructions:\
+      [llength $added] statements added ([join [lrange $added 0 2] {; }]), [llength $missing] missing\
+      ([join [lrange $missing 0 2] {; }])"
+  }
+  puts "abstract $part: pins, pin shapes and obstructions as in $::env(CHECK_PART_LEF_REFERENCE)\
+    ([llength [dict get $reference statements]] statements)"
+
+  # and as a LEF reader takes them
+  foreach design [list $part $top] {
+    read_lef -library [view $design.lef]
+    set modelled 0
+    foreach term [[[ord::get_db] findMaster $design] getMTerms] {
+      if {[$term getSigType] ni {POWER GROUND} && [$term getIoType] eq "INPUT"} {
+        if {![$term hasDefaultAntennaModel]} {
+          fail "$design.lef read without a gate area on [$term getName]"
+        }
+        incr modelled
+      }
+    }
+    puts "abstract $design: gate areas of $modelled inputs read by the LEF reader"
+  }
+  puts "PASS abstract"
+  exit
 }
 
 if {$level eq "outline"} {
@@ -256,9 +496,20 @@ if {$netlist eq "physical"} {
     fail "$design.$corner.spef leaves [llength $open] loaded nets without parasitics: [join [lrange $open 0 9] {, }]"
   }
 
+  # The constraints are read as at an integrator's site, where nothing outside the hand-off can be
+  # sourced, so a file that still leans on the sign-off command's own helper fails here.
+  rename ::source ::handoff_source
+  proc ::source {args} {
+    set file [file normalize [lindex $args end]]
+    if {[file dirname $file] ne [file normalize $::dir]} {
+      fail "$::design.$::mode.$::corner.sdc sources $file, outside the hand-off"
+    }
+    uplevel 1 [list ::handoff_source {*}$args]
+  }
   set ::clock_tree_built 1
-  read_sdc [view $design.$mode.sdc]
-  puts "$design at $corner: $source linked ($leaves instances), parasitics on every loaded net, $mode constraints read"
+  read_sdc [view $design.$mode.$corner.sdc]
+  puts "$design at $corner: $source linked ($leaves instances), parasitics on every loaded net,\
+    $mode constraints of $corner read"
   puts "PASS $design $corner $netlist $mode"
   exit
 }

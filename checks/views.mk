@@ -18,18 +18,20 @@ KIT_MACRO_SUFFIX_typ ?= typ_1p20V_25C
 KIT_MACRO_SUFFIX_fast ?= fast_1p32V_m55C
 VIEWS_CORNERS ?= slow typ fast
 
-# hand-off views read back in fresh sessions: both levels' netlists linked at every corner, the one
-# with every cell with its parasitics and functional constraints, the shift constraints at the slow
-# corner, and the top's abstract against its outline
+# Hand-off views read back in fresh sessions: both levels' netlists linked at every corner, the one
+# with every cell with its parasitics and the constraints of both modes, the abstracts' antenna data
+# and the partition's pins and shapes against its release 1.0 abstract, and the top's abstract
+# against its outline.
 HANDOFF_DIR ?= $(or $(BUILD),build)/handoff
-HANDOFF_TOP_ODB ?= $(or $(BUILD),build)/fex_top/final.odb
+HANDOFF_TOP_ODB ?= $(or $(HANDOFF_TOP_DIR),$(or $(BUILD),build)/fex_top)/final.odb
+HANDOFF_PART_LEF_REFERENCE ?= $(or $(BUILD),build)/fex_part/views/fex_part.lef
 VIEWS_ENV = HANDOFF_DIR=$(HANDOFF_DIR) CHECK_TOP_ODB=$(HANDOFF_TOP_ODB) CORNERS='$(VIEWS_CORNERS)' \
-  KIT_TECH_LEF=$(KIT_TECH_LEF) KIT_CELL_LEF=$(KIT_CELL_LEF) \
+  CHECK_PART_LEF_REFERENCE=$(HANDOFF_PART_LEF_REFERENCE) KIT_TECH_LEF=$(KIT_TECH_LEF) KIT_CELL_LEF=$(KIT_CELL_LEF) \
   KIT_MACRO_LEF='$(foreach m,$(KIT_MACROS),$(KIT_REF)/sg13g2_sram/lef/$(m).lef)' \
   $(foreach c,$(VIEWS_CORNERS),KIT_LIB_$(c)='$(KIT_CELL_LIB_$(c)) \
   $(foreach m,$(KIT_MACROS),$(KIT_REF)/sg13g2_sram/lib/$(m)_$(KIT_MACRO_SUFFIX_$(c)).lib)')
-VIEWS_SESSIONS = outline:-:-:- $(foreach c,$(VIEWS_CORNERS),$(foreach l,part top,$(l):$(c):logical:- $(l):$(c):physical:func)) \
-  part:slow:physical:shift top:slow:physical:shift
+VIEWS_SESSIONS = abstract:-:-:- outline:-:-:- \
+  $(foreach c,$(VIEWS_CORNERS),$(foreach l,part top,$(l):$(c):logical:- $(l):$(c):physical:func $(l):$(c):physical:shift))
 
 check-handoff:
 	@mkdir -p $(HANDOFF_DIR)/logs
@@ -39,7 +41,7 @@ check-handoff:
 	  $(VIEWS_ENV) CHECK_LEVEL=$$level CHECK_CORNER=$$corner CHECK_NETLIST=$$netlist CHECK_MODE=$$mode \
 	    timeout $(VIEWS_TIMEOUT) $(VIEWS_TASKSET) $(VIEWS_OPENROAD) checks/handoff_views.tcl > $$log 2>&1; \
 	  status=$$?; \
-	  if [ $$status -eq 0 ] && grep -q '^PASS' $$log; then grep -h '^PASS\|^[a-z_]* at \|^outline\|pins on\|^note' $$log; \
+	  if [ $$status -eq 0 ] && grep -q '^PASS' $$log; then grep -h '^PASS\|^[a-z_]* at \|^outline\|^abstract\|pins on\|^note' $$log; \
 	  else echo "FAIL $$session (status $$status), see $$log"; grep -h '^FAIL\|ERROR\|^Error' $$log | head -5; \
 	    failed="$$failed $$session"; fi; \
 	done; \

@@ -24,17 +24,18 @@ def main():
     parser.add_argument("--part-netlist", default="", help="partition netlist under a top netlist")
     parser.add_argument("--out", required=True)
     parser.add_argument("--timeout", type=int, default=1800)
+    parser.add_argument("--release", default="", help="suffix of the design descriptions, as _eco")
     options = parser.parse_args()
     os.makedirs(options.out, exist_ok=True)
 
-    design = "fex_top" if options.level == "top" else "fex_part"
+    design = ("fex_top" if options.level == "top" else "fex_part") + options.release
     if options.netlist:
         sources = [require(options.netlist, "netlist")]
         if options.level == "top":
             if options.part_netlist:
                 sources.append(require(options.part_netlist, "partition netlist"))
             else:
-                sources += design_files("fex_part")
+                sources += design_files("fex_part" + options.release)
         view = "netlist"
     else:
         sources = design_files(design)

@@ -485,7 +485,7 @@ The reset pins are asynchronous and ``test_mode`` is static, so they have no bud
 Hand-off views
 --------------
 
-``make handoff`` writes the views of both levels from their final databases into ``build/handoff/``, with ``fex_part`` and ``fex_top`` as ``DESIGN``. Each file is written under a temporary name and renamed once complete. The target then reads every view back.
+``make handoff`` writes the views of both levels from their release 1.1 databases (the ECO databases in ``build/eco/``) into ``build/handoff/``, with ``fex_part`` and ``fex_top`` as ``DESIGN``. Each file is written under a temporary name and renamed once complete. The target then reads every view back.
 
 .. list-table::
    :header-rows: 1
@@ -495,7 +495,7 @@ Hand-off views
    * - layout
      - ``DESIGN.gds``, the top's with the partitions' layout merged
    * - abstract
-     - ``DESIGN.lef``
+     - ``DESIGN.lef``, with antenna data on every signal pin
    * - timing model
      - ``DESIGN_slow.lib``, ``DESIGN_typ.lib``, ``DESIGN_fast.lib``
    * - netlist
@@ -505,7 +505,7 @@ Hand-off views
    * - scan chains
      - ``DESIGN.scan_chains.tsv`` (ports, enable, length), ``DESIGN.scan_order.tsv``
    * - constraints
-     - ``DESIGN.func.sdc``, ``DESIGN.shift.sdc``
+     - ``DESIGN.MODE.CORNER.sdc`` for the modes ``func`` and ``shift`` and the corners ``slow``, ``typ`` and ``fast``
 
 The top's netlist holds the partitions as instances of ``fex_part``, so flat timing at the chip level needs the partition's views as well.
 
@@ -513,9 +513,11 @@ The top's abstract has SIZE 2694 BY 2540, the bounding box. Its obstructions cov
 
 Each timing model is written in a session with that corner alone, from the functional constraints and the parasitics of that corner, with no port driver set. The parasitics use the kit's extraction rules at nominal, with the capacitance 12 % higher at the slow corner and 12 % lower at the fast one. They name the antenna diodes, so they must be read with ``DESIGN.physical.v``.
 
-The constraints of both levels source ``/opt/signoff/sdc.tcl``, a file of the sign-off command that places the port budgets at the clock's mean register arrival. An integrator without that command must delete the ``source`` line and give fixed input and output delays instead. Each ``{*}$core_ref`` and ``{*}$ctl_ref`` of the top, and ``{*}$outside`` of the partition, then becomes ``-clock core_clk`` or ``-clock ctl_clk``. Every input delay must be raised by the clock's mean register arrival at the corner being timed, and every output delay lowered by it. The link constraints use plain clock references and need no change.
+The constraints need nothing outside the hand-off. The flow's own constraints place the port budgets at the clock's mean register arrival by a helper of the sign-off command, which an integrator does not have. The hand-off writes one file for each mode and corner instead, with that mean arrival at the corner written in as a number: every input delay is raised by it and every output delay lowered by it, against a plain clock reference. The figure is the mean of the early and late arrivals, so port-path slack read with these files differs from the sign-off command's by up to 0.135 ns at the slow corner, 0.085 ns at typical and 0.058 ns at fast, inputs reading better and outputs worse. The link constraints use plain clock references and are copied as they are.
 
-``make check-handoff`` reads the views back with the kit's LEF and Liberty and, for the top, the partition's abstract and model. At every corner it links both netlists of each level, reads the parasitics with the netlist that has every cell, and reads the functional constraints. The shift constraints are read at the slow corner. It compares the scan tables with the netlists and the top's abstract and model with its ports, and checks the top's abstract against its outline. A missing or empty view, an unlinked cell, a loaded net without parasitics, a flop count or port list that differs, or an obstruction or pin outside the die fails the check.
+Each signal pin of both abstracts carries ``ANTENNAGATEAREA`` (inputs, under ``ANTENNAMODEL OXIDE1``) or ``ANTENNADIFFAREA`` (outputs and pins with diodes), summed from the cells and diodes that the pin's net reaches inside the block, each with the ``LAYER`` at which that area joins the pin's wiring. No partial metal area is written, so the block's own wire on a pin's net is not seen from above.
+
+``make check-handoff`` reads the views back with the kit's LEF and Liberty and, for the top, the partition's abstract and model. At every corner it links both netlists of each level, reads the parasitics with the netlist that has every cell, and reads the constraints of both modes, in a session in which Tcl's ``source`` is refused for any file outside the hand-off folder. It parses both abstracts, requires the antenna data on every signal pin, and compares the partition's pins, pin shapes and obstructions with the 1.0 abstract. It compares the scan tables with the netlists and the top's abstract and model with its ports, and checks the top's abstract against its outline. A missing or empty view, an unlinked cell, a loaded net without parasitics, a flop count or port list that differs, or an obstruction or pin outside the die fails the check.
 
 Note that the kit's own Liberty, which ``make check-handoff`` reads, is a later revision than the copy that the flow and the sign-off runs read. It gives input pins a range of capacitance and moves hold slack by tens of picoseconds, so hold slack on the block's paths read at the chip level can differ from the block's own by that much.
 
@@ -530,7 +532,7 @@ The block has filler cells but no metal fill. The chip's fill must cover the blo
 Antennas
 ~~~~~~~~
 
-The block's own figures from the stricter antenna deck are listed in the run record "Antennas by the stricter deck". In the partition that deck finds two gate areas at 211.3, at pins of the lower derandomizer SRAM, and at the top two at 205.4 at the output FIFO's lower SRAM, all under its limit of 220. The block's checks see only its own wires. The chip's wires to the block's input pins add to the ratios of the gates behind them, so the chip's antenna check must run on the merged layout.
+The block's own figures from the stricter antenna deck are listed in the run record "Antennas by the stricter deck". In the partition that deck finds two gate areas at 211.3, at pins of the lower derandomizer SRAM, and at the top two at 205.4 at the output FIFO's lower SRAM, all under its limit of 220. The block's checks see only its own wires. The chip's wires to the block's input pins add to the ratios of the gates behind them, which the abstract's gate areas give to the chip's router and antenna check, and the chip's antenna check must still run on the merged layout.
 
 Serializer keep-outs
 ~~~~~~~~~~~~~~~~~~~~

@@ -162,6 +162,8 @@ Fast commands
 
 If a counter would count in the same cycle in which ``CNT_CLR`` clears it, the clear wins and the count is lost.
 
+``DROPS`` and ``MERGE_DROPS`` saturate. A count that would take either of them past 0xFFFFFFFF leaves it at 0xFFFFFFFF, which includes a ``MERGE_DROPS`` step of 2 to 4 records in one cycle, so that a reading after a long overflow never looks small. A saturated counter stays at 0xFFFFFFFF until ``CNT_CLR`` or a reset clears it, and ``CNT_CLR`` still wins over a count in the same cycle. ``HITS`` wraps modulo 2\ :sup:`32`, since rates are taken from the difference of two readings. Release 1.0 wrapped all three counters.
+
 Hit records
 -----------
 
@@ -276,7 +278,7 @@ Top registers
      - ``MERGE_DROPS``
      - RO
      - 0
-     - records dropped at the merge as more than 7 orbits old, 32 bits, wraps
+     - records dropped at the merge as more than 7 orbits old, 32 bits, saturates (wraps in release 1.0)
    * - 0x004
      - ``FIFO_LEVEL``
      - RO
@@ -327,7 +329,7 @@ Offsets are from the partition's base address.
      - ``DROPS``
      - RO
      - 0
-     - records dropped because the derandomizer was full, 32 bits, wraps
+     - records dropped because the derandomizer was full, 32 bits, saturates (wraps in release 1.0)
    * - 0x014
      - ``LEVEL``
      - RO

@@ -1,7 +1,7 @@
 Hand-off views and their checks
 ===============================
 
-``make handoff`` writes the views of both levels, ``fex_part`` and ``fex_top`` (``DESIGN`` below), into ``build/handoff/`` from their final databases and then runs ``make check-handoff`` on them. The table names the check that covers each view, not whether it passes.
+``make handoff`` writes the views of both levels, ``fex_part`` and ``fex_top`` (``DESIGN`` below), into ``build/handoff/`` from their release 1.1 databases and then runs ``make check-handoff`` on them. The table names the check that covers each view, not whether it passes.
 
 .. list-table::
    :header-rows: 1
@@ -14,7 +14,7 @@ Hand-off views and their checks
      - the sign-off runs of each level (``drc`` and ``lvs`` on the same stream that the hand-off copies, ``antenna`` on the database it was written from), ``make check-antenna`` (the stricter antenna deck on both streams), ``make check-em-grid`` (current density of the supply grid against the kit's limits, from the sign-off runs' currents), and ``make check-handoff`` (present and not empty)
    * - abstract
      - ``DESIGN.lef``
-     - ``make check-handoff``: the top's size is its die's bounding box, no obstruction or pin lies outside the L-shaped die, and its pins match the netlist's ports and directions
+     - ``make check-handoff``: the top's size is its die's bounding box, no obstruction or pin lies outside the L-shaped die, its pins match the netlist's ports and directions, every signal pin of both abstracts carries its antenna data, and the partition's pins, pin shapes and obstructions equal those of release 1.0
    * - timing model
      - ``DESIGN_slow.lib``, ``DESIGN_typ.lib``, ``DESIGN_fast.lib``
      - ``make check-handoff``: the partition's model links the top's netlist at its corner, and the top's model has the netlist's ports and directions
@@ -28,8 +28,8 @@ Hand-off views and their checks
      - ``DESIGN.scan_chains.tsv``, ``DESIGN.scan_order.tsv``
      - ``make check-handoff``: the chained flops equal the netlist's scan flops
    * - constraints
-     - ``DESIGN.func.sdc``, ``DESIGN.shift.sdc``
-     - the sign-off runs (the ``sdc`` and ``constrained`` checks), which read the flow's constraints that the hand-off copies unchanged, and ``make check-handoff``, which reads both modes with the views
+     - ``DESIGN.MODE.CORNER.sdc``
+     - ``make check-handoff``, which reads both modes at every corner with the views, in a session that cannot source a file outside the hand-off; the sign-off runs check the flow's constraints that these are written from (the ``sdc`` and ``constrained`` checks)
 
 The sign-off runs are ``signoff run`` on each level's configuration, made by ``make signoff`` with the project's own checks after them. ``make check-antenna`` and ``make check-em-grid`` read the final layouts and the sign-off runs, not the hand-off folder, so they cover the views only while the hand-off is written from those same databases.
 

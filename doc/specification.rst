@@ -419,3 +419,55 @@ RTL freeze
 ----------
 
 The RTL was frozen after the first full pass of both levels to GDS and sign-off, with ``HISTORY`` at 12. Since then an RTL change needs a reason from a report, a review or a failing test, and it is made as an ECO on the frozen design's database, with its own sign-off configuration. The last change before the freeze guarded the packer's and the derandomizer's assertions by the reset, because gate-level simulation of the top started some partitions in a random state in which they fired before reset had acted. The synthesized netlist did not change.
+
+Release 1.1 ECO
+---------------
+
+Release 1.1 makes ``DROPS`` and ``MERGE_DROPS`` saturate (Interface, Fast commands). It is made as an ECO on the routed databases of release 1.0, whose RTL, constraints and flow stay as they are, so that ``make`` still rebuilds the 1.0 databases. The RTL change is ``eco/saturating_drops.patch``, which ``make eco-rtl`` applies to a copy of the RTL in ``build/eco/src``. The top's functional constraints change in the same way (``eco/crossing_exceptions.patch``): their crossing exceptions name the synchronizers' first stages and the scan hops between the clock domains, in place of whole clocks, so that no other crossing can hide under them. The patched copy is synthesized with the 1.0 synthesis script and settings.
+
+The ECO stage of each level (``flow/eco/netlist_eco.py``) brings in the fan-in cones of the changed registers from the patched synthesis, down to registers, macro pins and ports, whose names match the routed database. The registers' D pins move to the new cones, and the old gates that nothing else reads are removed. A new net over the kit's fanout limit of 8 drives buffers that share its loads, since synthesis leaves fanout to the flow's repair. The new cells are placed at free sites next to their logic with every start cell locked, and the fillers are put back. Only the changed nets are routed, with every other net held as fixed wiring. An unchanged net whose wire blocks a new cell's pin is routed again as well, except the clock nets above the leaf level, which keep their routing rule. Antenna diodes are added where the rerouted nets need them. No global placement, clock tree synthesis or full detailed route is run again. The partition is done first, and the top's ECO reads its new layout and timing views. The partition's abstract must not change, which ``make check-handoff`` compares.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - changed registers
+     - new cone cells
+     - fanout buffers
+     - 1.0 cone gates
+     - cone leaves
+   * - ``fex_part``
+     - ``drops[31:0]`` of the packer
+     - 181
+     - 2 (one net of 10 loads)
+     - 138 (127 read by nothing else)
+     - 37
+   * - ``fex_top``
+     - ``merge_drops[31:0]`` of the merge
+     - 152
+     - 12
+     - 143 (135 read by nothing else)
+     - 36
+
+The counts are those of the patched synthesis and the 1.0 database, which the ECO stage reports before it edits anything. The sign-off configurations ``signoff/fex_part_eco.toml`` and ``signoff/fex_top_eco.toml`` bound the ECO's figures from them. A start cell is never moved or resized. The cells added are the new cone and its fanout buffers, plus at most one antenna diode for each of their output nets. The cells removed are at most the 1.0 cone's gates, since none of their nets carries a diode in the 1.0 database. A net routed again is a net of the new cone, a leaf net that gains loads, a net of the 1.0 cone that is removed, a net that the removed gates read, or an unchanged net that gives way at a new cell's pins, at most one for each new cell.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``fex_part``
+     - ``fex_top``
+   * - ``cells_added``
+     - 183 to 366 (183 + 183)
+     - 164 to 328 (164 + 164)
+   * - ``cells_removed``
+     - at most 138
+     - at most 143
+   * - ``cells_resized``, ``cells_moved``
+     - 0
+     - 0
+   * - ``nets_rerouted``
+     - at most 580 (183 + 37 + 138 + 37 + 183, rounded up)
+     - at most 550 (164 + 36 + 143 + 36 + 164, rounded up)
+
+Each [frozen] table starts from the level's 1.0 final database and keeps its ports, pins, pin order, outline, clock tree, placement and supply layers (TopMetal1, and TopMetal2 at the top). The removed gates are listed as its exceptions (``make eco-frozen`` writes the list from the ECO's report). Equivalence is proved against the patched synthesis, and the testbench runs on the patched RTL and on the ECO netlists. The saturation itself is tested by ``tests/saturation`` (``make ci-saturation``), which presets the counters by deposit, because no bench run can count to 2\ :sup:`32`. The sign-off command's own mutants cannot reach that test, since its mutated design is flattened and a deposit names the RTL's hierarchy. Faults planted in the ECO patch (``tests/cases/faults``) are run by the sign-off command's faults check against that test instead.

@@ -2,41 +2,59 @@
 HANDOFF_DIR ?= $(BUILD)/handoff
 HANDOFF_MODES := func shift
 
+# Databases that the views are written from. When they are the build's own, the hand-off depends on
+# the stages that write them, and any other folder is read as it stands.
+HANDOFF_PART_DIR ?= $(BUILD)/$(PART)
+HANDOFF_TOP_DIR ?= $(BUILD)/$(TOP)
+handoff_stages = $(if $(filter $(abspath $(1)),$(abspath $(2))),$(3))
+HANDOFF_PART_STAGES ?= $(call handoff_stages,$(HANDOFF_PART_DIR),$(PART_DIR),part-final)
+HANDOFF_TOP_STAGES ?= $(call handoff_stages,$(HANDOFF_TOP_DIR),$(TOP_DIR),top)
+# constraints of each level and mode, and the environment of each level's sessions
+HANDOFF_SDC_DIR ?= flow
+HANDOFF_PART_ENV ?= $(PART_ENV)
+HANDOFF_TOP_ENV ?= $(TOP_ENV)
+
 .PHONY: handoff handoff-part handoff-top pictures runs-pictures signoff
 
 # Views of one level from its final database, each written under a temporary name and renamed:
-# layout, constraints, abstract, netlists with parasitics, timing models and scan chains.
-# $(call handoff_views,DESIGN,ENV,OPENROAD,OPENROAD_PY,EMPTY_CELLS,BLOCKS,SCAN_OPTIONS,TASKSET)
+# layout, abstract with antenna data, netlists with parasitics, constraints of each mode and corner,
+# timing models and scan chains.
+# $(call handoff_views,DESIGN,ENV,OPENROAD,OPENROAD_PY,EMPTY_CELLS,BLOCKS,SCAN_OPTIONS,TASKSET,DATABASE_DIR,ANTENNA_OPTIONS)
 define handoff_views
-$(call run,$(HANDOFF_DIR)/logs/$(1)_gds.log,$(8) $(KLAYOUT) -b -r flow/handoff_gds.py -rd stream=$(BUILD)/$(1)/final.gds \
+@test -f $(9)/final.odb -a -f $(9)/final.gds || { echo "no final database and stream in $(9)"; exit 1; }
+$(call run,$(HANDOFF_DIR)/logs/$(1)_gds.log,$(8) $(KLAYOUT) -b -r flow/handoff_gds.py -rd stream=$(9)/final.gds \
   -rd design=$(1) -rd allow_empty='$(5)' -rd blocks='$(6)')
-cp $(BUILD)/$(1)/final.gds $(HANDOFF_DIR)/$(1).gds.tmp
+cp $(9)/final.gds $(HANDOFF_DIR)/$(1).gds.tmp
 mv $(HANDOFF_DIR)/$(1).gds.tmp $(HANDOFF_DIR)/$(1).gds
-for mode in $(HANDOFF_MODES); do \
-  cp flow/$(1).$$mode.sdc $(HANDOFF_DIR)/$(1).$$mode.sdc.tmp && \
-  mv $(HANDOFF_DIR)/$(1).$$mode.sdc.tmp $(HANDOFF_DIR)/$(1).$$mode.sdc || exit 1; \
-done
-$(call run,$(HANDOFF_DIR)/logs/$(1)_lef.log,$(2) HANDOFF_DIR=$(HANDOFF_DIR) VIEW=lef $(3) flow/handoff.tcl)
-$(call run,$(HANDOFF_DIR)/logs/$(1)_extract.log,$(2) HANDOFF_DIR=$(HANDOFF_DIR) VIEW=extract RCX_RULES=$(RCX_RULES) \
-  $(3) flow/handoff.tcl)
+$(call run,$(HANDOFF_DIR)/logs/$(1)_lef.log,$(2) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_DB=$(9)/final.odb VIEW=lef \
+  $(3) flow/handoff.tcl && $(4) flow/abstract_antenna.py --odb $(9)/final.odb --lef $(HANDOFF_DIR)/logs/$(1).bare.lef \
+  --out $(HANDOFF_DIR)/$(1).lef --table $(HANDOFF_DIR)/logs/$(1).antenna.tsv $(10))
+$(call run,$(HANDOFF_DIR)/logs/$(1)_extract.log,$(2) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_DB=$(9)/final.odb VIEW=extract \
+  RCX_RULES=$(RCX_RULES) $(3) flow/handoff.tcl)
+$(call run,$(HANDOFF_DIR)/logs/$(1)_sdc.log,rm -f $(foreach m,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(1).$(m).sdc) && \
+  for mode in $(HANDOFF_MODES); do for corner in $(CORNERS); do \
+  $(2) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_DB=$(9)/final.odb VIEW=sdc MODE=$$mode CORNER=$$corner \
+  MODE_SDC=$(HANDOFF_SDC_DIR)/$(1).$$mode.sdc $(3) flow/handoff.tcl || exit 1; done; done)
 $(call run,$(HANDOFF_DIR)/logs/$(1)_lib.log,for corner in $(CORNERS); do \
-  $(2) HANDOFF_DIR=$(HANDOFF_DIR) VIEW=$$corner $(3) flow/handoff.tcl || exit 1; done)
-$(call run,$(HANDOFF_DIR)/logs/$(1)_scan.log,$(4) flow/handoff_scan.py --odb $(BUILD)/$(1)/final.odb --design $(1) \
+  $(2) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_DB=$(9)/final.odb VIEW=$$corner $(3) flow/handoff.tcl || exit 1; done)
+$(call run,$(HANDOFF_DIR)/logs/$(1)_scan.log,$(4) flow/handoff_scan.py --odb $(9)/final.odb --design $(1) \
   --out $(HANDOFF_DIR) $(7))
 endef
 
 handoff: handoff-part handoff-top
 	$(MAKE) --no-print-directory check-handoff
 
-handoff-part: part-final
+handoff-part: $(HANDOFF_PART_STAGES)
 	@mkdir -p $(HANDOFF_DIR)/logs
-	$(call handoff_views,$(PART),$(PART_ENV),$(PART_OPENROAD),$(PART_OPENROAD_PY),$(GDS_ALLOW_EMPTY),,,$(PART_TASKSET))
+	$(call handoff_views,$(PART),$(HANDOFF_PART_ENV),$(PART_OPENROAD),$(PART_OPENROAD_PY),$(GDS_ALLOW_EMPTY),,,$(PART_TASKSET),$(HANDOFF_PART_DIR))
 
-# the top's stream holds the partitions' own layouts, and its scan chains run through their tables
-handoff-top: top handoff-part
+# The top's stream holds the partitions' own layouts, and its scan chains run through their tables.
+# The partitions' pins in its abstract see the antenna data of the partition's own database.
+handoff-top: $(HANDOFF_TOP_STAGES) handoff-part
 	@mkdir -p $(HANDOFF_DIR)/logs
-	$(call handoff_views,$(TOP),$(TOP_ENV),$(TOP_OPENROAD),$(TOP_OPENROAD_PY),RM_IHPSG13_\dP_BITKIT_16x2_.*,\
-	  $(TOP_PART_MASTER),--block $(TOP_PART_MASTER)=$(HANDOFF_DIR)/$(TOP_PART_MASTER).scan_chains.tsv,$(TOP_TASKSET))
+	$(call handoff_views,$(TOP),$(HANDOFF_TOP_ENV),$(TOP_OPENROAD),$(TOP_OPENROAD_PY),RM_IHPSG13_\dP_BITKIT_16x2_.*,\
+	  $(TOP_PART_MASTER),--block $(TOP_PART_MASTER)=$(HANDOFF_DIR)/$(TOP_PART_MASTER).scan_chains.tsv,$(TOP_TASKSET),$(HANDOFF_TOP_DIR),\
+	  --block $(TOP_PART_MASTER)=$(HANDOFF_PART_DIR)/final.odb)
 
 # Layout pictures of both levels, placed and routed, and the top's global-route congestion, from
 # whatever databases the flow last wrote. They depend on no stage, so redrawing them rebuilds nothing.
@@ -67,13 +85,16 @@ ifeq ($(or $(CHECK_STAGE),final),final)
 check-flat-timing check-clock-tree check-derates: handoff-part handoff-top
 endif
 
-# every level from its RTL to GDS, the sign-off command on each, and the project's own checks;
-# every part runs, and the target fails at the end if any did
+# every level from its RTL to GDS, the ECO of release 1.1 on the routed databases, the sign-off
+# command on both releases of each level, and the project's own checks on the release 1.1
+# databases; every part runs, and the target fails at the end if any did
 # SIGNOFF_ARGS=--record renews runs/signoff.csv from the run
 SIGNOFF_ARGS ?=
-signoff: part-final top
+signoff: part-final top eco
 	@status=0; \
 	$(SIGNOFF) run signoff/fex_part.toml $(SIGNOFF_ARGS) || status=1; \
 	$(SIGNOFF) run signoff/fex_top.toml $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) -k checks-all || status=1; \
+	$(SIGNOFF) run signoff/fex_part_eco.toml $(SIGNOFF_ARGS) || status=1; \
+	$(SIGNOFF) run signoff/fex_top_eco.toml $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) -k checks-all $(ECO_CHECK_SETTINGS) || status=1; \
 	exit $$status

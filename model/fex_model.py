@@ -491,6 +491,28 @@ def is_stale(orbit, orbit_now):
     return (orbit_now - orbit) % ORBITS >= ORBIT_WINDOW
 
 
+# counters
+
+RELEASE = "1.1"
+COUNTER_MAX = 0xFFFFFFFF
+COUNTERS = ("HITS", "DROPS", "MERGE_DROPS")
+SATURATING = {"1.0": (), "1.1": ("DROPS", "MERGE_DROPS")}
+
+
+def counter_after(name, value, count, clear=False, release=None):
+    """A counter one cycle on, with `count` records counted in that cycle. CNT_CLR wins over the count."""
+    release = RELEASE if release is None else release
+    if release not in SATURATING:
+        raise ValueError(f"release {release} is not one of {', '.join(SATURATING)}")
+    if name not in COUNTERS:
+        raise ValueError(f"{name} is not one of {', '.join(COUNTERS)}")
+    if clear:
+        return 0
+    if name in SATURATING[release]:
+        return min(value + count, COUNTER_MAX)
+    return (value + count) & COUNTER_MAX
+
+
 def compare_records(got, expected):
     """Differences between two record lists taken as multisets."""
     missing = collections.Counter(expected) - collections.Counter(got)

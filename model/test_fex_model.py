@@ -225,6 +225,50 @@ def test_order_rule():
     assert not fex.is_stale(9, 0) and fex.is_stale(8, 0) and fex.is_stale(1, 9)
 
 
+def test_counters():
+    top = fex.COUNTER_MAX
+    assert fex.RELEASE == "1.1"
+
+    # release 1.1: drop counters stop at the limit, also in a merge step of several records
+    assert fex.counter_after("DROPS", top - 2, 1) == top - 1
+    assert fex.counter_after("DROPS", top - 1, 1) == top
+    assert fex.counter_after("DROPS", top, 1) == top
+    assert fex.counter_after("MERGE_DROPS", top - 2, 4) == top
+    assert fex.counter_after("MERGE_DROPS", top - 4, 4) == top
+    assert fex.counter_after("MERGE_DROPS", 7, 3) == 10
+    assert fex.counter_after("HITS", top - 1, 3) == 1
+
+    # release 1.0: every counter wraps, also with 1.0 as the model's setting
+    for name in fex.COUNTERS:
+        assert fex.counter_after(name, top - 1, 3, release="1.0") == 1
+        assert fex.counter_after(name, 7, 3, release="1.0") == 10
+    fex.RELEASE = "1.0"
+    try:
+        assert fex.counter_after("MERGE_DROPS", top, 2) == 1
+    finally:
+        fex.RELEASE = "1.1"
+
+    # the clear wins over a count at the limit in both releases
+    for release in fex.SATURATING:
+        for name in fex.COUNTERS:
+            assert fex.counter_after(name, top, 4, clear=True, release=release) == 0
+
+    # a run of single drops and merge steps from just below the limit
+    drops, merge = top - 3, top - 5
+    for count in (1, 1, 1, 1, 1):
+        drops = fex.counter_after("DROPS", drops, count)
+    for count in (4, 3, 2):
+        merge = fex.counter_after("MERGE_DROPS", merge, count)
+    assert (drops, merge) == (top, top)
+
+    for bad in (lambda: fex.counter_after("DROPS", 0, 1, release="1.2"), lambda: fex.counter_after("LEVEL", 0, 1)):
+        try:
+            bad()
+        except ValueError:
+            continue
+        raise AssertionError("a wrong release or counter name was taken")
+
+
 # case files
 
 def test_case_files():
