@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work against the requirements, by working concrete cases through it: area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards. A second review of the plan added cases C1 to C4. Findings V1 to V3 came from the review of the landed work, and F1 to F7 from the review of the first full pass against the requirements and the locked limits. Each finding below was shown with a failing case, and the plan was changed as stated. The last column names the testbench run (``+test=NAME``) or flow run that covers it.
+The plan was reviewed before design work against the requirements, by working concrete cases through it: area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards. A second review of the plan added cases C1 to C4. Findings V1 to V3 came from the review of the landed work, F1 to F7 from the review of the first full pass against the requirements and the locked limits, and G1 to G6 from the review of release 1.0's hand-off. Each finding below was shown with a failing case, and the plan was changed as stated. The last column names the testbench run (``+test=NAME``) or flow run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -137,3 +137,33 @@ The plan was reviewed before design work against the requirements, by working co
      - minor
      - Diodes joined below the offending layer, the deck run by ``make signoff``, ratios from 200 to 220 listed.
      - ``make check-antenna`` on both GDS, release build: nothing over 220; 211.3 on 2 gate areas in the partition and 213.3 on 2 of the top's own (``runs/antenna.rst``).
+   * - G1
+     - The hand-off constraints sourced the sign-off command's own SDC helper for their port budgets, so they could not be read on a machine without it.
+     - serious
+     - The hand-off writes one constraint file for each mode and corner, with the mean register arrival at that corner written in as a number (Integration notes, Hand-off views).
+     - ``make check-handoff`` reads every file in a session that refuses to source a file outside the hand-off, and was seen to fail on the 1.0 constraints (``tests/cases/handoff``, case ``released_sdc``).
+   * - G2
+     - The abstracts carried no antenna data, so the top's antenna repair, and the chip's router and check, saw no gate behind a block pin.
+     - serious
+     - ``flow/abstract_antenna.py`` adds gate and diffusion areas to every signal pin of both abstracts from the cells and diodes on its net, by layer; the top's ECO gives the partition pins in its database the same data before its antenna check and repair.
+     - ``make check-handoff`` fails on a signal pin without them (seen to fail on the 1.0 abstracts, case ``released_lef``); the top's ECO stage reports 176 partition pins with gate areas and 0 violating nets before and after (``runs/eco_release_1_1.rst``).
+   * - G3
+     - No run listed the top's excepted endpoints. Listed, the four clock-to-clock crossing exceptions also covered 36 scan data inputs of ordinary registers, where the scan chains hop between the link and core domains.
+     - serious
+     - Release 1.1's constraints name the synchronizers' first stages in the crossing exceptions and give the scan hops four exceptions of their own, whose every endpoint must be a scan data input with its scan enable held low.
+     - ``make check-exceptions``, in ``make signoff``: every endpoint of the 10 exceptions is a synchronizer's first stage, a reset path's pin or such a scan hop; it fails on the 1.0 constraints and on three bad copies (``runs/excepted_endpoints.rst``, ``tests/cases/checks``).
+   * - G4
+     - The partition's port budgets named no modes, so the shift mode was held to the functional figures without saying so.
+     - minor
+     - Each budget names its mode; the shift budgets repeat the functional figures, which the partition's shift constraints also use.
+     - The ``sdc`` check of both partition configurations, in ``make signoff``.
+   * - G5
+     - The routed-database repair kept a fallback that buffers new nets as if they had no wire.
+     - minor
+     - Kept in the 1.0 flow, which must rebuild the released databases; the ECO of 1.1 uses no repair at all. Whether it acts is read from the stage's logs.
+     - The release build of 1.0: no pin was over the slew limit before or after sizing at either level, so ``repair_design`` never ran and inserted nothing (``runs/eco_release_1_1.rst``).
+   * - G6
+     - The README gave ``make signoff`` as about 2 hours; a clean checkout on 4 threads took 222 minutes.
+     - minor
+     - The README gives the time of a recorded run with its thread count.
+     - The README's table of commands.

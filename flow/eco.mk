@@ -80,6 +80,9 @@ ECO_TOP_ENV = $(call stage_env,$(TOP),$(TOP_MACROS),$(ECO_TOP_SDC)) $(TOP_SETTIN
   $(foreach c,$(CORNERS),LIB_$(c)='$(CELL_LIB_$(c)) $(call macro_libs,$(TOP_MACROS),$(c)) \
   $(ECO_PART_VIEWS)/$(TOP_PART_MASTER)_$(c).lib')
 
+# the top's timing by the 1.0 report script, which reads the partition's latency from its views
+ECO_TOP_REPORT = $(ECO_TOP_ENV) $(TOP_CTS_SETTINGS) TOP_PART_VIEWS=$(ECO_PART_VIEWS) RCX_RULES=$(RCX_RULES)
+
 .PHONY: eco eco-part eco-top
 eco: eco-part eco-top
 eco-part: $(ECO_PART_DIR)/final.gds $(ECO_PART_DIR)/views/$(PART).lef \
@@ -103,7 +106,7 @@ endef
 # partition
 $(ECO_PART_DIR)/final.odb: $(ECO_PART_DIR)/eco.md5
 	$(call eco_netlist_steps,$(ECO_PART_DIR),$(PART_DIR)/final.odb,$(ECO_PART_DIR)/1_synth.v,$(ECO_REGISTERS_fex_part),$(PART_GRT_ADJUST),$(PART_TASKSET))
-	$(call run,$(ECO_PART_DIR)/logs/eco_4_finish.log,$(ECO_PART_ENV) ECO_ODB=$(ECO_PART_DIR)/eco_3_antenna.odb \
+	$(call run,$(ECO_PART_DIR)/logs/eco_4_finish.log,$(ECO_PART_ENV) ECO_ODB=$(ECO_PART_DIR)/eco_3_antenna.odb ECO_TIMING=1 \
 	  RCX_RULES=$(RCX_RULES) $(PART_OPENROAD) flow/eco/finish.tcl)
 	$(call run,$(ECO_PART_DIR)/logs/eco_5_opens.log,$(ECO_PART_ENV) $(PART_OPENROAD_PY) flow/wire_opens.py --all $@ \
 	  --out $(ECO_PART_DIR)/eco_opens.txt)
@@ -143,15 +146,22 @@ $(ECO_TOP_DIR)/final.odb: $(ECO_TOP_DIR)/eco.md5
 	  $(TOP_OPENROAD_PY) flow/abstract_antenna.py --odb $(TOP_DIR)/final.odb \
 	  --block $(TOP_PART_MASTER)=$(ECO_PART_DIR)/final.odb --write-odb $(ECO_TOP_DIR)/eco_0_blocks.odb)
 	$(call eco_netlist_steps,$(ECO_TOP_DIR),$(ECO_TOP_DIR)/eco_0_blocks.odb,$(ECO_TOP_DIR)/1_synth.v,$(ECO_REGISTERS_fex_top),$(TOP_GRT_ADJUST),$(TOP_TASKSET))
-	$(call run,$(ECO_TOP_DIR)/logs/eco_4_finish.log,$(ECO_TOP_ENV) ECO_ODB=$(ECO_TOP_DIR)/eco_3_antenna.odb \
+	$(call run,$(ECO_TOP_DIR)/logs/eco_4_finish.log,$(ECO_TOP_ENV) ECO_ODB=$(ECO_TOP_DIR)/eco_3_antenna.odb ECO_TIMING=0 \
 	  RCX_RULES=$(RCX_RULES) $(TOP_OPENROAD) flow/eco/finish.tcl)
+	$(call run,$(ECO_TOP_DIR)/logs/eco_4_slow.log,CORNER=slow STAGE_IN=final STAGE_OUT=final REPAIR= PARASITICS=extracted \
+	  $(ECO_TOP_REPORT) MODE=func $(TOP_OPENROAD) flow/top/repair.tcl)
+	$(call run,$(ECO_TOP_DIR)/logs/eco_4_fast.log,CORNER=fast STAGE_IN=final STAGE_OUT=final REPAIR= PARASITICS=extracted \
+	  $(ECO_TOP_REPORT) MODE=func $(TOP_OPENROAD) flow/top/repair.tcl)
+	$(call run,$(ECO_TOP_DIR)/logs/eco_4_shift.log,CORNER=fast STAGE_IN=final STAGE_OUT=final REPAIR= PARASITICS=extracted \
+	  $(ECO_TOP_REPORT) MODE=shift SDC=$(TOP_SHIFT_SDC) $(TOP_OPENROAD) flow/top/repair.tcl)
 	$(call run,$(ECO_TOP_DIR)/logs/eco_5_opens.log,$(ECO_TOP_ENV) $(TOP_OPENROAD_PY) flow/wire_opens.py $@ \
 	  --out $(ECO_TOP_DIR)/eco_opens.txt)
 $(eval $(call stamp,$(ECO_TOP_DIR)/eco.md5,$(TOP_DIR)/final.odb $(ECO_PART_DIR)/final.odb $(ECO_TOP_DIR)/1_synth.v $(ECO_TOP_SDC) \
   flow/abstract_antenna.py \
   $(ECO_PART_VIEWS)/$(TOP_PART_MASTER).lef $(foreach c,$(CORNERS),$(ECO_PART_VIEWS)/$(TOP_PART_MASTER)_$(c).lib) \
-  flow/common.tcl flow/part/extract.tcl flow/eco/netlist_eco.py flow/eco/finish.tcl flow/clock_reroute.py \
-  flow/wire_opens.py $(RCX_RULES),$(ECO_TOP_ENV) $(ECO_REGISTERS_fex_top) $(TOP_GRT_ADJUST) $(ECO_STEP_OPTIONS)))
+  $(TOP_SHIFT_SDC) flow/common.tcl flow/part/extract.tcl flow/eco/netlist_eco.py flow/eco/finish.tcl \
+  flow/clock_reroute.py flow/wire_opens.py flow/top/repair.tcl flow/top/clocks.tcl $(RCX_RULES),$(ECO_TOP_ENV) \
+  $(TOP_CTS_SETTINGS) $(ECO_REGISTERS_fex_top) $(TOP_GRT_ADJUST) $(ECO_STEP_OPTIONS)))
 $(ECO_TOP_DIR)/final.def $(ECO_TOP_DIR)/final.v: $(ECO_TOP_DIR)/final.odb ;
 
 $(ECO_TOP_DIR)/final.gds: $(ECO_TOP_DIR)/eco_gds.md5

@@ -17,19 +17,23 @@ write_db $build/final.odb.tmp
 write_def $build/final.def.tmp
 write_verilog -remove_cells $physical $build/final.v.tmp
 
-# timing on parasitics extracted afresh, functional mode
-read_extracted {slow fast}
-report_timing_summary $build/eco_timing.rpt slow 20
-report_checks -path_delay min -corner fast -group_path_count 10 -format end >> $build/eco_timing.rpt
 set antennas [check_antennas -report_file $build/eco_antenna.rpt]
 set out [open $build/eco_final.rpt w]
-foreach corner {slow fast} {
-  puts $out "setup_wns_${corner}_ns [format %.3f [sta::worst_slack -max -corner $corner]]"
-  puts $out "hold_wns_${corner}_ns [format %.3f [sta::worst_slack -min -corner $corner]]"
-}
 puts $out "antenna_violations $antennas"
+
+# Timing on parasitics extracted afresh, functional mode. The top is timed by its own report
+# script instead, which creates the clocks that its tree needs.
+if {$::env(ECO_TIMING)} {
+  read_extracted {slow fast}
+  report_timing_summary $build/eco_timing.rpt slow 20
+  report_checks -path_delay min -corner fast -group_path_count 10 -format end >> $build/eco_timing.rpt
+  foreach corner {slow fast} {
+    puts $out "setup_wns_${corner}_ns [format %.3f [sta::worst_slack -max -corner $corner]]"
+    puts $out "hold_wns_${corner}_ns [format %.3f [sta::worst_slack -min -corner $corner]]"
+  }
+  report_check_types -max_slew -max_capacitance -violators > $build/eco_drv.rpt
+}
 close $out
-report_check_types -max_slew -max_capacitance -violators >> $build/eco_final.rpt
 
 foreach name {final.odb final.def final.v} {
   file rename -force $build/$name.tmp $build/$name

@@ -1,0 +1,74 @@
+Release 1.1 ECO: saturating drop counters
+=========================================
+
+Release 1.1 makes ``DROPS`` and ``MERGE_DROPS`` saturate. It was made as an ECO on the routed 1.0 databases (specification, Release 1.1 ECO): ``eco/saturating_drops.patch`` changes ``fex_packer`` and ``fex_merge``, and ``eco/crossing_exceptions.patch`` narrows the top's crossing exceptions. Both are applied to a copy of the RTL and constraints, and the copy is synthesized with the 1.0 script. The development runs below read the 1.0 databases of the release build of 977642d. The release figures are those of the clean build named at the end.
+
+The patch's cones
+-----------------
+
+The ECO stage reads the changed registers' fan-in cones from the patched synthesis down to registers, ports and macro pins, and those of the 1.0 database in the same way (``build/eco/LEVEL/eco.rpt``)::
+
+    fex_part                            fex_top
+    registers_changed 32                registers_changed 32
+    cone_cells_new 181                  cone_cells_new 152
+    cone_leaves 37                      cone_leaves 36
+    cone_cells_old 138                  cone_cells_old 143
+    fanout_buffers 2                    fanout_buffers 12
+    cells_removed 127                   cells_removed 135
+    cells_added 183                     cells_added 164
+
+At both levels the leaves are the 32 counter registers themselves and the few registers and inputs that give the count and the clear. Of the 1.0 cones, 11 gates of the partition and 8 of the top also feed other logic and stay. No cone held a hold buffer or an antenna diode.
+
+What failed on the way
+----------------------
+
+The first routing pass held every unchanged net and routed the 227 changed nets of the partition. It left 139 markers, mostly Metal2 shorts against 46 held nets whose wires run over the new cells' pins, which the router cannot move. Routing those nets again as well left 7 markers, and one more net brought it to 0 in a third pass. The clock leaf nets among them are routed again too. Only the nets above the leaf level, which carry the clock routing rule, are always held. At the top the first pass left 250 markers against 62 nets, and the second 0.
+
+The top's first run stopped in its second pass: a marker against ``VSS`` had put the supply net on the list of nets to route again, and the pass found it without a signal wire. Supply nets now stay held.
+
+The partition's first sign-off run failed ``electrical`` on one new gate driving 10 loads (the kit's fanout limit is 8). Synthesis leaves fanout to the flow's repair, which the ECO does not run, so the ECO stage now splits every new net over the limit into buffered groups of 8 at most (2 buffers in the partition, 12 at the top). Every other check of that run passed, ``frozen``, ``goals`` and ``faults`` among them.
+
+The first timing report of the top's ECO showed hold slack of -1.38 ns on ``ctl_clk`` paths. It came from the report session, which read the constraints without the generated clocks that the top's report script creates once the tree is built. The top's ECO is now timed by that same script (``flow/top/repair.tcl``, report only, with the partition's new views), which gives the 1.0 figures.
+
+A ``make eco-top`` in the project's checkout, whose build folder came from a clone in another folder, started the 1.0 top again from its floorplan. The top's stamps hold the partition views' absolute path, so a build folder serves only the checkout that made it. It was stopped after the power grid stage. Every later development run named the 1.0 databases as up to date (``make -o``).
+
+The directed saturation test first missed a fault that stops ``DROPS`` at 0x7FFFFFFF. It now crosses 0x7FFFFFFF, 0x0000FFFF, 0xFFFEFFFF and other values whose low bits are all ones at both counters, and each of the four faults planted in the ECO patch fails it.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``fex_part`` 1.0
+     - ``fex_part`` 1.1
+     - ``fex_top`` 1.0
+     - ``fex_top`` 1.1
+   * - setup slack, slow corner
+     - +0.480 ns
+     - +0.480 ns
+     - +0.712 ns
+     - +0.712 ns
+   * - hold slack, fast corner
+     - +0.051 ns
+     - +0.051 ns
+     - +0.032 ns
+     - +0.032 ns
+   * - nets routed again by the ECO (its own count)
+     -
+     - 274 of 229 changed
+     -
+     - 270 of 208 changed
+   * - router markers, antenna violations
+     - 0, 0
+     - 0, 0
+     - 0, 0
+     - 0, 0
+
+The figures of 1.1 are the ECO stages' own reports of the development runs, before sign-off. The partition's abstract written from its ECO database equals that of 1.0. Before its cones came in, the top's database gave its 176 partition input pins the gate areas of the partition's new database. ``check_antennas`` found 0 violating nets at the top both without and with them.
+
+The routed-database repair of 1.0
+---------------------------------
+
+The 1.0 flow's last repair sizes drivers on the extracted wires and passes only what sizing leaves to ``repair_design``, which buffers new nets as if they had no wire. In the release build of 977642d both levels' sizing reports (``6_3_eco_sizing.rpt``, ``8_eco_sizing.rpt``) and the reports of what was left (``*_sizing_left.rpt``) are empty, and neither log has the line ``eco: repair_design on``. The fallback therefore did not run and inserted nothing. It stays in the 1.0 flow, which must rebuild the released databases. The ECO of 1.1 runs no repair.
