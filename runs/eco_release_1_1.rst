@@ -28,6 +28,13 @@ The top's first run stopped in its second pass: a marker against ``VSS`` had put
 
 The partition's first sign-off run failed ``electrical`` on one new gate driving 10 loads (the kit's fanout limit is 8). Synthesis leaves fanout to the flow's repair, which the ECO does not run, so the ECO stage now splits every new net over the limit into buffered groups of 8 at most (2 buffers in the partition, 12 at the top). Every other check of that run passed, ``frozen``, ``goals`` and ``faults`` among them.
 
+The top's first sign-off run failed ``routing`` and ``lvs`` on one short::
+
+    fail shorts: 3 shorts: eco_net_09808 to net6610 on Metal1 at 1337.280 304.080 um, ...
+    fail shorts: 1 shorts: eco_net_09844 [eco_split9/A (1364.40, 300.51)] with net6610 [_23336_/B (1321.92, 292.95)] ...
+
+``net6610`` had a Metal1 wire from x 1333.36 to 1338.80 um at y 304.0 um, over the row sites where legalisation put ``eco_14081`` and ``eco_14095``, whose Metal1 pins it then touched. The router had reported no marker, because it read the held net as fixed wiring. The ECO stage now routes again every unchanged net whose Metal1 wire, patch or Metal1 via lies over a new cell (5 nets at the top).
+
 The first timing report of the top's ECO showed hold slack of -1.38 ns on ``ctl_clk`` paths. It came from the report session, which read the constraints without the generated clocks that the top's report script creates once the tree is built. The top's ECO is now timed by that same script (``flow/top/repair.tcl``, report only, with the partition's new views), which gives the 1.0 figures.
 
 A ``make eco-top`` in the project's checkout, whose build folder came from a clone in another folder, started the 1.0 top again from its floorplan. The top's stamps hold the partition views' absolute path, so a build folder serves only the checkout that made it. It was stopped after the power grid stage. Every later development run named the 1.0 databases as up to date (``make -o``).

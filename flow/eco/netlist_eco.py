@@ -474,6 +474,39 @@ if options.step == "cone":
     tcl(f"filler_placement {{{options.fillers}}}")
     tcl("global_connect")
 
+    # An unchanged net's Metal1 wire or via over a new cell shorts its pins, and the router, which
+    # reads the held net as fixed wiring, reports no marker for it (seen at the top). Such nets are
+    # routed again with the changed ones.
+    bins = collections.defaultdict(list)
+    bin_size = 10 * dbu
+    for inst in new_insts:
+        box = inst.getBBox()
+        for bx in range(box.xMin() // bin_size, box.xMax() // bin_size + 1):
+            for by in range(box.yMin() // bin_size, box.yMax() // bin_size + 1):
+                bins[(bx, by)].append(box)
+
+    def over_new_cell(x0, y0, x1, y1):
+        for bx in range(x0 // bin_size, x1 // bin_size + 1):
+            for by in range(y0 // bin_size, y1 // bin_size + 1):
+                for box in bins.get((bx, by), ()):
+                    if x0 < box.xMax() and box.xMin() < x1 and y0 < box.yMax() and box.yMin() < y1:
+                        return True
+        return False
+
+    covering = 0
+    for net in block.getNets():
+        if net.isSpecial() or net.getWire() is None or net.getName() in dirty or net.getNonDefaultRule() is not None:
+            continue
+        rects = [shape[2:] for shape in wire_shapes(net) if shape[0] == "rect" and shape[1].getName() == "Metal1"]
+        rects += [(x - half, y - half, x + half, y + half) for kind, via, x, y in
+                  (shape for shape in wire_shapes(net) if shape[0] == "via")
+                  for half in [dbu // 4] if via.getBottomLayer().getName() == "Metal1"]
+        rects += [rect[1:] for rect in (patch_rects(net) or []) if rect[0].getName() == "Metal1"]
+        if any(over_new_cell(*rect) for rect in rects):
+            dirty[net.getName()] = net
+            covering += 1
+    lines.append(f"nets_over_new_cells {covering}")
+
     # new guides for the changed nets
     for net in dirty.values():
         if net.getWire() is not None:
