@@ -21,6 +21,8 @@ CHECK_PART_SDC_SHIFT ?= flow/fex_part.shift.sdc
 CHECK_TOP_SDC_FUNC ?= flow/fex_top.func.sdc
 CHECK_TOP_SDC_SHIFT ?= flow/fex_top.shift.sdc
 CHECK_PART_REPORT ?= $(or $(BUILD),build)/signoff/fex_part/report.json
+CHECK_PART_CONFIG ?= signoff/fex_part.toml
+CHECK_TOP_CONFIG ?= signoff/fex_top.toml
 CHECK_TOP_REPORT ?= $(or $(BUILD),build)/signoff/fex_top/report.json
 CHECK_PART_CLOCKS ?= core_clk
 CHECK_TOP_CLOCKS ?= core_clk link_clk
@@ -158,6 +160,7 @@ check-clock-rule:
 # 8 static drop against the levels' shares
 check-ir-share:
 	$(call check_run,check-ir-share,$(CHECK_PYTHON) checks/ir_share.py --part-report $(CHECK_PART_REPORT) \
+	  --part-config $(CHECK_PART_CONFIG) --top-config $(CHECK_TOP_CONFIG) \
 	  --top-report $(CHECK_TOP_REPORT) --part-share 1.2 --top-share 0.8 --total 2.0)
 
 # 9 strict antenna ratios in both levels' GDS, run side by side

@@ -26,15 +26,23 @@ def number(text, where):
     return value
 
 
-def feed(config, design):
+def read_config(config, design):
     if not os.path.isfile(config):
         raise CheckError(f"no configuration for {design} at {config}")
     try:
         with open(config, "rb") as handle:
-            settings = tomllib.load(handle)
+            return tomllib.load(handle)
     except (OSError, tomllib.TOMLDecodeError) as error:
         raise CheckError(f"unreadable configuration {config}: {error}")
-    sources = settings.get("power", {}).get("sources", {})
+
+
+def feed(config, design):
+    # the configuration and the files it includes, which add up
+    settings = read_config(config, design)
+    included = settings.get("include", [])
+    sources = dict(settings.get("power", {}).get("sources", {}))
+    for path in [included] if isinstance(included, str) else included:
+        sources.update(read_config(path, design).get("power", {}).get("sources", {}))
     if not sources:
         raise CheckError(f"{config} gives {design} no power.sources, so its drop would be fed over every pin")
     return {net: len(points) for net, points in sources.items()}

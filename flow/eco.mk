@@ -184,6 +184,7 @@ HANDOFF_PART_LEF_REFERENCE := $(PART_DIR)/views/$(PART).lef
 # the project's own checks on the ECO databases, their sign-off runs and the patched RTL
 ECO_CHECK_SETTINGS = CHECK_PART_DIR=$(ECO_PART_DIR) CHECK_TOP_DIR=$(ECO_TOP_DIR) CHECK_RELEASE=_eco \
   CHECK_PART_REPORT=$(BUILD)/signoff/fex_part_eco/report.json CHECK_TOP_REPORT=$(BUILD)/signoff/fex_top_eco/report.json \
+  CHECK_PART_CONFIG=signoff/fex_part_eco.toml CHECK_TOP_CONFIG=signoff/fex_top_eco.toml \
   EM_PART_RUN=$(BUILD)/signoff/fex_part_eco EM_TOP_RUN=$(BUILD)/signoff/fex_top_eco \
   CHECK_TOP_SDC_FUNC=$(ECO_TOP_SDC) CHECK_EXCEPTIONS_VIEWS=$(ECO_PART_VIEWS)
 
