@@ -205,9 +205,16 @@ def apply_to_master(master, values):
     if set(pins) != set(values):
         missing = sorted(set(values) ^ set(pins))[:5]
         fail(f"master {master.getName()} and its block differ in signal pins: {', '.join(missing)}")
+    def same(entries, wanted):
+        have = sorted((layer.getName() if layer else "", round(area, 6)) for area, layer in entries)
+        return have == sorted((layer.getName() if layer else "", round(area, 6)) for layer, area in wanted)
+
+    # a database whose ECO already gave the master these values is left as it is
     for name, mterm in pins.items():
         if mterm.hasDefaultAntennaModel() or mterm.getDiffArea():
-            fail(f"{master.getName()}/{name} already has antenna data")
+            if same(gate_entries(mterm), values[name]["gate"]) and same(diff_entries(mterm), values[name]["diff"]):
+                continue
+            fail(f"{master.getName()}/{name} already has other antenna data")
         for layer, area in values[name]["diff"]:
             mterm.addDiffAreaEntry(area, layer)
         if values[name]["gate"]:
