@@ -1,7 +1,7 @@
 Release 1.1 ECO: saturating drop counters
 =========================================
 
-Release 1.1 makes ``DROPS`` and ``MERGE_DROPS`` saturate. It was made as an ECO on the routed 1.0 databases (specification, Release 1.1 ECO): ``eco/saturating_drops.patch`` changes ``fex_packer`` and ``fex_merge``, and ``eco/crossing_exceptions.patch`` narrows the top's crossing exceptions. Both are applied to a copy of the RTL and constraints, and the copy is synthesized with the 1.0 script. The development runs below read the 1.0 databases of the release build of 977642d. The release figures are those of the clean build named at the end.
+Release 1.1 makes ``DROPS`` and ``MERGE_DROPS`` saturate. It was made as an ECO on the routed 1.0 databases (specification, Release 1.1 ECO): ``eco/saturating_drops.patch`` changes ``fex_packer`` and ``fex_merge``, and ``eco/crossing_exceptions.patch`` narrows the top's crossing exceptions. Both are applied to a copy of the RTL and constraints, and the copy is synthesized with the 1.0 script. The development runs below read the 1.0 databases of the release build of 977642d. The release figures are those of the clean build in Results.
 
 The patch's cones
 -----------------
@@ -39,10 +39,14 @@ The first timing report of the top's ECO showed hold slack of -1.38 ns on ``ctl_
 
 A ``make eco-top`` in the project's checkout, whose build folder came from a clone in another folder, started the 1.0 top again from its floorplan. The top's stamps hold the partition views' absolute path, so a build folder serves only the checkout that made it. It was stopped after the power grid stage. Every later development run named the 1.0 databases as up to date (``make -o``).
 
+The first ``make signoff`` of the clean clone, at fcd5289, gave SIGNOFF PASS in all four sign-off runs but failed two own steps. ``check-ir-share`` read the feed points from ``signoff/fex_part.toml`` alone, where they no longer stand since the configurations share ``signoff/fex_part.base.toml``, and failed with "gives fex_part no power.sources". It now follows the includes. The top's hand-off abstract stopped with "fex_part/cfg_req_data[0] already has antenna data", because the top's ECO database already carries the partition pins' values. A master with the same values is now left as it is, and other values still fail. The run was made again after both fixes.
+
 The directed saturation test first missed a fault that stops ``DROPS`` at 0x7FFFFFFF. It now crosses 0x7FFFFFFF, 0x0000FFFF, 0xFFFEFFFF and other values whose low bits are all ones at both counters, and each of the four faults planted in the ECO patch fails it.
 
 Results
 -------
+
+The release figures come from a clean clone on 8 threads. It built the 1.0 levels from an empty build folder at commit 673e6b3, then ran ``make signoff SIGNOFF_ARGS=--record`` at commit 66f4c41 (exit 0, 41 minutes), which found the 1.0 stages up to date by content and ran the ECO stages, the four sign-off runs and the own checks on the 1.1 databases. Before (1.0) and after (1.1), from the same run:
 
 .. list-table::
    :header-rows: 1
@@ -52,28 +56,76 @@ Results
      - ``fex_part`` 1.1
      - ``fex_top`` 1.0
      - ``fex_top`` 1.1
-   * - setup slack, slow corner
+   * - sign-off
+     - PASS (28 checks)
+     - PASS (30 checks)
+     - PASS (29 checks)
+     - PASS (31 checks)
+   * - setup slack, every mode and corner
      - +0.480 ns
      - +0.480 ns
      - +0.712 ns
      - +0.712 ns
-   * - hold slack, fast corner
+   * - hold slack, every mode and corner
      - +0.051 ns
      - +0.051 ns
      - +0.032 ns
      - +0.032 ns
-   * - nets routed again by the ECO (its own count)
-     -
-     - 274 of 229 changed
-     -
-     - 270 of 208 changed
-   * - router markers, antenna violations
-     - 0, 0
-     - 0, 0
-     - 0, 0
-     - 0, 0
+   * - clock skew, clock slew at typical
+     - 0.339 ns, 51 ps
+     - 0.339 ns, 51 ps
+     - 0.217 ns, 85 ps
+     - 0.217 ns, 85 ps
+   * - standard-cell area
+     - 355,495 um2
+     - 355,946 um2
+     - 371,838 um2
+     - 372,367 um2
+   * - power, workload, typical corner
+     - 17.56 mW
+     - 17.56 mW
+     - 94.51 mW
+     - 94.53 mW
+   * - mutants caught (all, control)
+     - 90 %, 80 %
+     - 87 %, 80 %
+     - 100 %, 100 %
+     - 100 %, 100 %
 
-The figures of 1.1 are the ECO stages' own reports of the development runs, before sign-off. The partition's abstract written from its ECO database equals that of 1.0. Before its cones came in, the top's database gave its 176 partition input pins the gate areas of the partition's new database. ``check_antennas`` found 0 violating nets at the top both without and with them.
+The ``frozen`` figures of the 1.1 runs against the goals that the specification derives from the cones:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``fex_part``
+     - goal
+     - ``fex_top``
+     - goal
+   * - ``cells_added``
+     - 183
+     - 183 to 366
+     - 164
+     - 164 to 328
+   * - ``cells_removed``
+     - 127
+     - at most 138
+     - 135
+     - at most 143
+   * - ``cells_resized``, ``cells_moved``
+     - 0, 0
+     - 0, 0
+     - 0, 0
+     - 0, 0
+   * - ``nets_rerouted``
+     - 405
+     - at most 580
+     - 405
+     - at most 550
+
+``signoff run --release`` on both release 1.1 configurations of that build, with nothing pending, gave SIGNOFF PASS (31 and 32 checks), and ``make handoff`` with ``make check-handoff`` passed. The own checks on the 1.1 databases all passed: flat timing +0.480 ns setup and +0.032 ns hold, skew across the hierarchy 0.447 ns in both modes, clock slew 0.204 ns, IR 0.028 % + 0.273 %, grid current density 7.5 % and 13.7 % of the limits, strict antenna ratios 211.3 and 213.3 at most, the clock rule with 0 problems on 274 and 261 nets, and 149 excepted endpoints under the 10 exceptions of the 1.1 constraints, each of its exception's kind.
+
+The sign-off command counts a net whose wiring differs from the start, the removed gates' nets among them. The ECO stage's own count of nets routed again was 280 in the partition (229 changed, 51 that gave way) and 271 at the top (213 changed, 5 of them over new cells, and 58 that gave way), with no router marker and no antenna violation left. No diode was added. The ports, pins, pin order, outline, clock tree, placement of every start cell and the supply layers passed ``frozen`` at both levels, with the removed gates as its only exceptions. The partition's abstract written from its ECO database equals that of 1.0. Before its cones came in, the top's database gave its 176 partition input pins the gate areas of the partition's new database, and ``check_antennas`` found 0 violating nets at the top both without and with them.
 
 The routed-database repair of 1.0
 ---------------------------------

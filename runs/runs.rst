@@ -346,5 +346,55 @@ Each row is one run of a level's flow or of its sign-off, on 4 threads. Setup WN
      - 0
      - 355,495, 371,838
      - ``clock_rule.rst``
+   * - release 1.1 ECO, development: partition, every unchanged net held
+     - 32f38b8
+     - ECO route pass left 139 markers against 46 held nets; rounds that route those nets too: 7, then 0
+     -
+     -
+     -
+     -
+     - 0
+     -
+     - ``eco_release_1_1.rst``
+   * - release 1.1 ECO, development: partition sign-off
+     - 32f38b8
+     - SIGNOFF FAIL on ``electrical`` only: one new gate with fanout 10 (limit 8); new nets now split into buffered groups
+     - +0.480
+     - 0
+     - +0.051
+     -
+     - 0
+     - 355,946
+     - ``eco_release_1_1.rst``
+   * - release 1.1 ECO, development: top
+     - 4f5b271
+     - second route pass stopped on ``VSS`` among the nets to route; after the fix sign-off failed ``routing`` and ``lvs`` on a held Metal1 wire over two new cells, since fixed by routing such nets again
+     - +0.712
+     - 0
+     - +0.032
+     -
+     - 0
+     -
+     - ``eco_release_1_1.rst``
+   * - clean clone (``/var/cache/argus-clean13``, 8 threads): 1.0 levels at 673e6b3, then ``make signoff SIGNOFF_ARGS=--record`` at fcd5289
+     - fcd5289
+     - all four configurations SIGNOFF PASS; ``check-ir-share`` failed on the moved feed points and ``handoff-top`` on antenna data already in the top's database, both fixed
+     - +0.480, +0.712
+     - 0, 0
+     - +0.051, +0.032
+     - 0
+     - 0
+     - 355,946, 372,367
+     - ``eco_release_1_1.rst``
+   * - the same clone at 66f4c41: ``make signoff SIGNOFF_ARGS=--record`` (exit 0, 41 minutes), ``signoff run --release`` on both release 1.1 configurations and ``make handoff``: release 1.1
+     - 66f4c41
+     - all four configurations SIGNOFF PASS (28, 29, 30, 31 checks), ``--release`` SIGNOFF PASS (31, 32) with nothing pending, every own check passes on the 1.1 databases; flat +0.480 / +0.032, skew across the hierarchy 0.447
+     - +0.480, +0.712
+     - 0, 0
+     - +0.051, +0.032
+     - 0
+     - 0
+     - 355,946, 372,367
+     - ``eco_release_1_1.rst``, ``signoff.csv``
 
 ``signoff.csv`` holds the figures of the last recorded sign-off run of each level.
