@@ -43,5 +43,4 @@ Release 1.1
 
 Release 1.1 makes ``DROPS`` and ``MERGE_DROPS`` saturate (Interface, Fast commands). It was made as an ECO on the routed databases of release 1.0 (Specification, Release 1.1 ECO), so its layouts keep 1.0's ports, pins, outline, clock tree, placement and supply grid, which the ``frozen`` check of each release 1.1 configuration compares. Its hand-off differs from 1.0's in three ways. The views are written from the ECO databases, the constraints are written for each mode and corner with no file outside the hand-off, and the abstracts carry antenna data on every signal pin.
 
-A clean clone on 8 threads built the 1.0 levels from an empty build folder at commit 673e6b3 (57 minutes), then ran ``make signoff SIGNOFF_ARGS=--record`` at commit 66f4c41, which found the 1.0 stages up to date and ran the ECO stages, the sign-off runs of both releases of each level and the own checks on the 1.1 databases (41 minutes), and exited 0. All four runs gave SIGNOFF PASS and every own check passed. ``signoff run --release`` on the two release 1.1 configurations, with nothing pending, gave SIGNOFF PASS (31 and 32 checks). ``make handoff`` on the same build wrote every view above from the 1.1 databases, and ``make check-handoff`` read them back with PASS (``runs/eco_release_1_1.rst``).
-
+A clean clone on 8 threads built the 1.0 levels from an empty build folder at commit 673e6b3 (57 minutes), then ran ``make signoff SIGNOFF_ARGS=--record`` at commit 66f4c41, which found the 1.0 stages up to date and ran the ECO stages, the sign-off runs of both releases of each level and the own checks on the 1.1 databases (41 minutes), and exited 0. All four runs gave SIGNOFF PASS and every own check passed. ``signoff run --release`` on the two release 1.1 configurations, with nothing pending, gave SIGNOFF PASS (31 and 32 checks). ``make handoff`` on the same build wrote every view above from the 1.1 databases, and ``make check-handoff`` read them back with PASS (``runs/eco_release_1_1.rst``). The release commit was then built in one step from a clean clone with an empty build folder on 8 threads: ``make signoff SIGNOFF_ARGS=--record`` exited 0 in 98 minutes with the same figures, and ``signoff run --release`` on both release 1.1 configurations gave SIGNOFF PASS.

@@ -125,6 +125,8 @@ The ``frozen`` figures of the 1.1 runs against the goals that the specification 
 
 ``signoff run --release`` on both release 1.1 configurations of that build, with nothing pending, gave SIGNOFF PASS (31 and 32 checks), and ``make handoff`` with ``make check-handoff`` passed. The own checks on the 1.1 databases all passed: flat timing +0.480 ns setup and +0.032 ns hold, skew across the hierarchy 0.447 ns in both modes, clock slew 0.204 ns, IR 0.028 % + 0.273 %, grid current density 7.5 % and 13.7 % of the limits, strict antenna ratios 211.3 and 213.3 at most, the clock rule with 0 problems on 274 and 261 nets, and 149 excepted endpoints under the 10 exceptions of the 1.1 constraints, each of its exception's kind.
 
+The release commit (fb44ef1) was then built in one step: ``make signoff SIGNOFF_ARGS=--record`` from a clean clone with an empty build folder on 8 threads exited 0 in 98 minutes with all four configurations SIGNOFF PASS, every own check passing and ``runs/signoff.csv`` unchanged, and ``signoff run --release`` gave SIGNOFF PASS on both release 1.1 configurations.
+
 The sign-off command counts a net whose wiring differs from the start, the removed gates' nets among them. The ECO stage's own count of nets routed again was 280 in the partition (229 changed, 51 that gave way) and 271 at the top (213 changed, 5 of them over new cells, and 58 that gave way), with no router marker and no antenna violation left. No diode was added. The ports, pins, pin order, outline, clock tree, placement of every start cell and the supply layers passed ``frozen`` at both levels, with the removed gates as its only exceptions. The partition's abstract written from its ECO database equals that of 1.0. Before its cones came in, the top's database gave its 176 partition input pins the gate areas of the partition's new database, and ``check_antennas`` found 0 violating nets at the top both without and with them.
 
 The routed-database repair of 1.0

@@ -396,5 +396,15 @@ Each row is one run of a level's flow or of its sign-off, on 4 threads. Setup WN
      - 0
      - 355,946, 372,367
      - ``eco_release_1_1.rst``, ``signoff.csv``
+   * - the release commit in one step: ``make signoff SIGNOFF_ARGS=--record`` from a clean clone with an empty build folder (``/var/cache/argus-clean14``, 8 threads), then ``signoff run --release`` on both release 1.1 configurations and ``make handoff``
+     - fb44ef1
+     - exit 0 in 98 minutes, all four configurations SIGNOFF PASS, every own check passes, ``runs/signoff.csv`` unchanged; ``--release`` SIGNOFF PASS (31, 32); ``make handoff`` and ``make check-handoff`` PASS
+     - +0.480, +0.712
+     - 0, 0
+     - +0.051, +0.032
+     - 0
+     - 0
+     - 355,946, 372,367
+     - ``eco_release_1_1.rst``
 
 ``signoff.csv`` holds the figures of the last recorded sign-off run of each level.
