@@ -127,6 +127,8 @@ The ``frozen`` figures of the 1.1 runs against the goals that the specification 
 
 The release commit (fb44ef1) was then built in one step: ``make signoff SIGNOFF_ARGS=--record`` from a clean clone with an empty build folder on 8 threads exited 0 in 98 minutes with all four configurations SIGNOFF PASS, every own check passing and ``runs/signoff.csv`` unchanged, and ``signoff run --release`` gave SIGNOFF PASS on both release 1.1 configurations.
 
+The partition's 1.1 mutant draw (26 of 30 caught) holds one mutant in the new logic: ``'&drops' stuck at 0 in '!(&drops)'`` (``fex_packer.sv`` line 77), which makes ``DROPS`` wrap and survives, because no bench run reaches the limit. A bench that could catch it must preset the counter, and such a bench does not build in the mutants check, whose design is flattened. The same change is the planted fault ``packer_wraps``, which the directed test catches in the ``faults`` check.
+
 The sign-off command counts a net whose wiring differs from the start, the removed gates' nets among them. The ECO stage's own count of nets routed again was 280 in the partition (229 changed, 51 that gave way) and 271 at the top (213 changed, 5 of them over new cells, and 58 that gave way), with no router marker and no antenna violation left. No diode was added. The ports, pins, pin order, outline, clock tree, placement of every start cell and the supply layers passed ``frozen`` at both levels, with the removed gates as its only exceptions. The partition's abstract written from its ECO database equals that of 1.0. Before its cones came in, the top's database gave its 176 partition input pins the gate areas of the partition's new database, and ``check_antennas`` found 0 violating nets at the top both without and with them.
 
 The routed-database repair of 1.0
