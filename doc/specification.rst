@@ -471,3 +471,44 @@ The counts are those of the patched synthesis and the 1.0 database, which the EC
      - at most 550 (164 + 36 + 143 + 36 + 164, rounded up)
 
 Each [frozen] table starts from the level's 1.0 final database and keeps its ports, pins, pin order, outline, clock tree, placement and supply layers (TopMetal1, and TopMetal2 at the top). The removed gates are listed as its exceptions (``make eco-frozen`` writes the list from the ECO's report). Equivalence is proved against the patched synthesis, and the testbench runs on the patched RTL and on the ECO netlists. The saturation itself is tested by ``tests/saturation`` (``make ci-saturation``), which presets the counters by deposit, because no bench run can count to 2\ :sup:`32`. The sign-off command's own mutants cannot reach that test, since its mutated design is flattened and a deposit names the RTL's hierarchy. Faults planted in the ECO patch (``tests/cases/faults``) are run by the sign-off command's faults check against that test instead.
+
+Release 2.0 area budget
+-----------------------
+
+Release 2.0 is a full-layer derivative of release 1.1. The saturating counters of 1.1 move into the RTL, the area that the 1.1 layout spends on tie cells and on the top's scan-enable tree is recovered, spare-cell islands are designed in for metal-only ECOs, and each level's outline is derived again from its new cell area. Function, interfaces, memories, clocks, modes, corners and every target stay as they are. The figures of release 1.1 below are those of its final databases, broken down by unit and cell class in the run record ``runs/area_breakdown_1_1.rst`` (``flow/area_breakdown.py``).
+
+Every flip-flop of the kit has a reset pin, so a register without reset needs its ``RESET_B`` tied high, and the 1.1 flow gave every tied pin a tie cell of its own. In 2.0 a tie cell drives up to 8 tied pins, the kit's fanout limit, with each pin within 40 um (Manhattan) of the tie cell's output. Neighbouring bits of one register share a tie cell. The estimate of about six pins a tie cell allows for the bits that placement spreads apart. The top's scan-enable tree used ``sg13g2_buf_8`` for every buffer. The 514 buffers that drive flip-flops (six loads on average, all within one placement cluster) become ``sg13g2_buf_2``, and the 112 repeaters on the way to them stay as they are. The enable is held by case analysis in ``func`` and is timed against the 40 ns ``shift`` clock only.
+
+A spare-cell island holds two scan flip-flops with reset, two NAND2, two NOR2, one AOI21, one MUX2, two inverters, a ``sg13g2_buf_2`` and one XOR2 (12 cells, 232.2 um2). Their 27 inputs are tied by four tie cells of the island's own (29.0 um2), so an island takes 246.8 um2. Islands stand on a lattice that puts every point of the level's placement region within 180 um (Manhattan) of an island, which leaves 20 um of margin below the 200 um that an ECO may reach. This needs about 20 islands in the partition and about 36 at the top, where the merge band, the pin column, the output FIFO's gap, the notch channel, the channels between the partitions and the strips under the south partitions each need their own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - ``fex_part`` um2
+     - ``fex_top`` um2
+   * - release 1.1 cell area
+     - 355,946
+     - 372,367
+   * - tie cells in 1.1
+     - 23,783 (3,277 cells)
+     - 20,974 (2,890 cells)
+   * - shared tie cells, about 550 and 480
+     - -19,791
+     - -17,490
+   * - scan-enable buffers that drive flip-flops
+     -
+     - -7,461 (514 x 14.5)
+   * - spare islands, about 20 and 36
+     - +4,936
+     - +8,885
+   * - expected release 2.0 cell area
+     - 341,091 (-4.2 %)
+     - 356,301 (-4.3 %)
+   * - bound of the 2.0 sign-off goal ``cell_area_um2``
+     - 348,800
+     - 364,900
+
+The goals hold each level 2 % below release 1.1, spare cells included, and leave the difference to the expected figure for repair and clock-tree cells that the new outline may change. The clock-tree buffers (``sg13g2_buf_16`` leaves in the partition), the hold cells and the merge's input FIFOs are not changed. The clock trees are sized for the 0.6 ns slew limit at the slow corner with the aging derate, and a change of a queue's depth would need a new proof from the record-order model.
+
+The outline follows from the cell area at the floorplan, which is the scan-inserted netlist with its shared tie cells and the spare islands. In the partition, 306,227 um2 at the 1.1 floorplan less 19,791 um2 of tie cells and plus 4,936 um2 of islands leaves about 291,400 um2, which needs about 539,600 um2 of placement region at 54 %. With the macros and the height unchanged the partition loses about 34 um of width, to about 1203 x 800 um (962,400 um2, against 989,600 um2 in 1.1). The top loses twice that width with the partitions, and its merge band is sized again for 50 % with about 305,900 um2 at the floorplan (the scan-enable tree is built later, in placement), so its bounding box is expected near 2626 x 2540 um (6,670,000 um2, against 6,842,760 um2). The ``die_area_um2`` goal of each level is the area of the outline that is derived from the measured floorplan, and it must lie below the 1.1 figure.
