@@ -1,7 +1,7 @@
 Hand-off views and their checks
 ===============================
 
-``make handoff`` writes the views of both levels, ``fex_part`` and ``fex_top`` (``DESIGN`` below), into ``build/handoff/`` from their release 1.1 databases and then runs ``make check-handoff`` on them. The table names the check that covers each view, not whether it passes.
+``make handoff`` writes the views of both levels, ``fex_part`` and ``fex_top`` (``DESIGN`` below), into ``build/handoff/`` from each level's final database (``build/fex_part`` and ``build/fex_top``) and then runs ``make check-handoff`` on them. The table names the check that covers each view, not whether it passes.
 
 .. list-table::
    :header-rows: 1
@@ -14,7 +14,7 @@ Hand-off views and their checks
      - the sign-off runs of each level (``drc`` and ``lvs`` on the same stream that the hand-off copies, ``antenna`` on the database it was written from), ``make check-antenna`` (the stricter antenna deck on both streams), ``make check-em-grid`` (current density of the supply grid against the kit's limits, from the sign-off runs' currents), and ``make check-handoff`` (present and not empty)
    * - abstract
      - ``DESIGN.lef``
-     - ``make check-handoff``: the top's size is its die's bounding box, no obstruction or pin lies outside the L-shaped die, its pins match the netlist's ports and directions, every signal pin of both abstracts carries its antenna data, and the partition's pins, pin shapes and obstructions equal those of release 1.0
+     - ``make check-handoff``: the top's size is its die's bounding box, no obstruction or pin lies outside the L-shaped die, its pins match the netlist's ports and directions, every signal pin of both abstracts carries its antenna data, and the partition's pins, pin shapes and obstructions equal those of the abstract that the top was built with (``build/fex_part/views``)
    * - timing model
      - ``DESIGN_slow.lib``, ``DESIGN_typ.lib``, ``DESIGN_fast.lib``
      - ``make check-handoff``: the partition's model links the top's netlist at its corner, and the top's model has the netlist's ports and directions
@@ -41,6 +41,8 @@ Release 1.0 is declared in the README. Its design, flow and checks are those of 
 Release 1.1
 -----------
 
-Release 1.1 makes ``DROPS`` and ``MERGE_DROPS`` saturate (Interface, Fast commands). It was made as an ECO on the routed databases of release 1.0 (Specification, Release 1.1 ECO), so its layouts keep 1.0's ports, pins, outline, clock tree, placement and supply grid, which the ``frozen`` check of each release 1.1 configuration compares. Its hand-off differs from 1.0's in three ways. The views are written from the ECO databases, the constraints are written for each mode and corner with no file outside the hand-off, and the abstracts carry antenna data on every signal pin.
+Release 1.1 makes ``DROPS`` and ``MERGE_DROPS`` saturate (Interface, Fast commands). It was made at commit fb44ef1 as an ECO on the routed databases of release 1.0 (Specification, Release 1.1 ECO), so its layouts keep 1.0's ports, pins, outline, clock tree, placement and supply grid, which the ``frozen`` check of each release 1.1 configuration compares. Its hand-off differs from 1.0's in three ways. The views are written from the ECO databases, the constraints are written for each mode and corner with no file outside the hand-off, and the abstracts carry antenna data on every signal pin.
 
 A clean clone on 8 threads built the 1.0 levels from an empty build folder at commit 673e6b3 (57 minutes), then ran ``make signoff SIGNOFF_ARGS=--record`` at commit 66f4c41, which found the 1.0 stages up to date and ran the ECO stages, the sign-off runs of both releases of each level and the own checks on the 1.1 databases (41 minutes), and exited 0. All four runs gave SIGNOFF PASS and every own check passed. ``signoff run --release`` on the two release 1.1 configurations, with nothing pending, gave SIGNOFF PASS (31 and 32 checks). ``make handoff`` on the same build wrote every view above from the 1.1 databases, and ``make check-handoff`` read them back with PASS (``runs/eco_release_1_1.rst``). The release commit was then built in one step from a clean clone with an empty build folder on 8 threads: ``make signoff SIGNOFF_ARGS=--record`` exited 0 in 98 minutes with the same figures, and ``signoff run --release`` on both release 1.1 configurations gave SIGNOFF PASS.
+
+From release 2.0 the saturating counters and the top's crossing exceptions of 1.1 are in ``rtl/`` and ``flow/fex_top.func.sdc``, and both levels are built by the full flow, so the hand-off is written from the flow's final databases and the release 1.1 configurations are no longer run.

@@ -1,8 +1,14 @@
-# Release 1.1: saturating drop counters, made as an ECO on the routed 1.0 databases. The RTL of 1.0
-# stays in rtl/; the change is the patch in eco/, applied to a copy in the build folder.
-# The top's functional constraints change too, so that its crossing exceptions name the
-# synchronizers alone; the 1.0 databases keep those they were built with.
-ECO_PATCHES := eco/saturating_drops.patch eco/crossing_exceptions.patch
+# ECO on the routed databases: the patches listed here are applied to a copy of the RTL and
+# constraints in the build folder, whose synthesis the ECO stages bring into each level's final
+# database. No patch is listed while the release is built from rtl/ by the full flow.
+ECO_PATCHES :=
+ECO_GOALS := eco eco-part eco-top eco-rtl eco-synth eco-frozen
+ifeq ($(strip $(ECO_PATCHES)),)
+ifneq ($(filter $(ECO_GOALS),$(MAKECMDGOALS)),)
+$(error no ECO patch is listed in ECO_PATCHES)
+endif
+endif
+
 ECO_DIR := $(BUILD)/eco
 ECO_RTL_DIR := $(ECO_DIR)/src/rtl
 ECO_RTL_FILES := $(sort $(wildcard rtl/*.sv))
@@ -30,7 +36,7 @@ $(ECO_DIR)/rtl.done: $(ECO_DIR)/rtl.md5
 $(eval $(call stamp,$(ECO_DIR)/rtl.md5,$(ECO_RTL_FILES) $(ECO_SDC_FILES) $(ECO_PATCHES),))
 $(ECO_RTL) $(ECO_SDC): $(ECO_DIR)/rtl.done ;
 
-# the patched copy through the 1.0 synthesis script, with the 1.0 settings of each level
+# the patched copy through the flow's synthesis script, with the settings of each level
 ECO_SYNTH_FILES_fex_part = $(patsubst rtl/%,$(ECO_RTL_DIR)/%,$(SYNTH_FILES_fex_part))
 ECO_SYNTH_FILES_fex_top = $(patsubst rtl/%,$(ECO_RTL_DIR)/%,$(SYNTH_FILES_fex_top))
 ECO_BLACKBOXES_fex_part := $(PART_MACROS)
@@ -54,13 +60,7 @@ endef
 $(eval $(call eco_synth_stage,$(PART)))
 $(eval $(call eco_synth_stage,$(TOP)))
 
-# landing checks of both ECO configurations on the patched copy; their design files name it under build/
-.PHONY: ci-eco-bench
-ci-eco-bench: $(ECO_DIR)/rtl.done
-	$(SIGNOFF) run signoff/fex_part_eco.toml --only lock,design,bench --out $(BUILD)/signoff/ci_fex_part_eco
-	$(SIGNOFF) run signoff/fex_top_eco.toml --only lock,design,bench --out $(BUILD)/signoff/ci_fex_top_eco
-
-# ECO stages on each level's routed 1.0 database: the changed registers' cones brought in from the
+# ECO stages on each level's routed database: the changed registers' cones brought in from the
 # patched synthesis, the changed nets routed with every other net held, antennas, then the views
 ECO_REGISTERS_fex_part := drops\[[0-9]+\]_reg
 ECO_REGISTERS_fex_top := merge_drops\[[0-9]+\]_reg
@@ -80,7 +80,7 @@ ECO_TOP_ENV = $(call stage_env,$(TOP),$(TOP_MACROS),$(ECO_TOP_SDC)) $(TOP_SETTIN
   $(foreach c,$(CORNERS),LIB_$(c)='$(CELL_LIB_$(c)) $(call macro_libs,$(TOP_MACROS),$(c)) \
   $(ECO_PART_VIEWS)/$(TOP_PART_MASTER)_$(c).lib')
 
-# the top's timing by the 1.0 report script, which reads the partition's latency from its views
+# the top's timing by the flow's report script, which reads the partition's latency from its views
 ECO_TOP_REPORT = $(ECO_TOP_ENV) $(TOP_CTS_SETTINGS) TOP_PART_VIEWS=$(ECO_PART_VIEWS) RCX_RULES=$(RCX_RULES)
 
 .PHONY: eco eco-part eco-top
@@ -128,7 +128,7 @@ $(eval $(call stamp,$(ECO_PART_DIR)/eco_gds.md5,$(ECO_PART_DIR)/final.def $(TECH
   $(call macro_lefs,$(PART_MACROS)) $(KLAYOUT_LYT) $(KLAYOUT_MAP) $(CELL_GDS) $(call macro_gds,$(PART_MACROS)),\
   $(PART) $(GDS_ALLOW_EMPTY)))
 
-# the partition's abstract and timing views, one corner a session, as for 1.0
+# the partition's abstract and timing views, one corner a session, as in the flow
 $(ECO_PART_DIR)/views/$(PART).lef: $(ECO_PART_DIR)/eco_views.md5
 	$(call run,$(ECO_PART_DIR)/logs/eco_7_lef.log,$(ECO_PART_ENV) VIEW=lef $(PART_OPENROAD) flow/part/views.tcl)
 $(ECO_PART_DIR)/views/$(PART)_%.lib: $(ECO_PART_DIR)/eco_views.md5
@@ -169,24 +169,6 @@ $(ECO_TOP_DIR)/final.gds: $(ECO_TOP_DIR)/eco_gds.md5
 	  TOP_PART_GDS=$(abspath $(ECO_PART_DIR)/final.gds) $(TOP_TASKSET) $(KLAYOUT) -b -r flow/top/gds.py)
 $(eval $(call stamp,$(ECO_TOP_DIR)/eco_gds.md5,$(ECO_TOP_DIR)/final.odb $(ECO_PART_DIR)/final.gds flow/top/gds.py \
   $(TOP_GDS_FILES),$(ECO_TOP_ENV) $(TOP_GDS_SETTINGS)))
-
-# Release 1.1 hands off the ECO databases, with the patched constraints. The partition abstract
-# must match the one of 1.0, which check-handoff compares it with.
-HANDOFF_PART_DIR := $(ECO_PART_DIR)
-HANDOFF_TOP_DIR := $(ECO_TOP_DIR)
-HANDOFF_PART_STAGES := eco-part
-HANDOFF_TOP_STAGES := eco-top
-HANDOFF_SDC_DIR := $(ECO_DIR)/src/flow
-HANDOFF_PART_ENV = $(ECO_PART_ENV)
-HANDOFF_TOP_ENV = $(ECO_TOP_ENV)
-HANDOFF_PART_LEF_REFERENCE := $(PART_DIR)/views/$(PART).lef
-
-# the project's own checks on the ECO databases, their sign-off runs and the patched RTL
-ECO_CHECK_SETTINGS = CHECK_PART_DIR=$(ECO_PART_DIR) CHECK_TOP_DIR=$(ECO_TOP_DIR) CHECK_RELEASE=_eco \
-  CHECK_PART_REPORT=$(BUILD)/signoff/fex_part_eco/report.json CHECK_TOP_REPORT=$(BUILD)/signoff/fex_top_eco/report.json \
-  CHECK_PART_CONFIG=signoff/fex_part_eco.toml CHECK_TOP_CONFIG=signoff/fex_top_eco.toml \
-  EM_PART_RUN=$(BUILD)/signoff/fex_part_eco EM_TOP_RUN=$(BUILD)/signoff/fex_top_eco \
-  CHECK_TOP_SDC_FUNC=$(ECO_TOP_SDC) CHECK_EXCEPTIONS_VIEWS=$(ECO_PART_VIEWS)
 
 # the [frozen] tables of the ECO configurations, with the cells that the ECO removed; committed
 .PHONY: eco-frozen

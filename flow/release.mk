@@ -56,19 +56,16 @@ handoff-top: $(HANDOFF_TOP_STAGES) handoff-part
 	  $(TOP_PART_MASTER),--block $(TOP_PART_MASTER)=$(HANDOFF_DIR)/$(TOP_PART_MASTER).scan_chains.tsv,$(TOP_TASKSET),$(HANDOFF_TOP_DIR),\
 	  --block $(TOP_PART_MASTER)=$(HANDOFF_PART_DIR)/final.odb)
 
-# Layout pictures of both levels, placed and routed in 1.0 and after the ECO of 1.1, and the top's
-# global-route congestion, from whatever databases the flow last wrote. They depend on no stage, so
-# redrawing them rebuilds nothing.
+# Layout pictures of both levels, placed and routed, and the top's global-route congestion, from
+# whatever databases the flow last wrote. They depend on no stage, so redrawing them rebuilds nothing.
 PICTURE_DIR ?= $(BUILD)/pictures
 PICTURE_WIDTH ?= 2000
 
 pictures:
 	@mkdir -p $(PICTURE_DIR)
-	for design in $(PART) $(TOP); do for stage in 4_place final eco/final; do \
-	  name=$${design}_$$(echo $$stage | tr / _); \
-	  odb=$(BUILD)/$$design/$$stage.odb; \
-	  if [ $$stage = eco/final ]; then odb=$(BUILD)/eco/$$design/final.odb; fi; \
-	  PICTURE_ODB=$$odb PICTURE_PNG=$(PICTURE_DIR)/$$name.png \
+	for design in $(PART) $(TOP); do for stage in 4_place final; do \
+	  name=$${design}_$$stage; \
+	  PICTURE_ODB=$(BUILD)/$$design/$$stage.odb PICTURE_PNG=$(PICTURE_DIR)/$$name.png \
 	  PICTURE_WIDTH=$(PICTURE_WIDTH) QT_QPA_PLATFORM=offscreen $(TOP_TASKSET) $(OPENROAD_RUN) flow/handoff_picture.tcl \
 	  > $(PICTURE_DIR)/$$name.log 2>&1 || { tail -5 $(PICTURE_DIR)/$$name.log; exit 1; }; \
 	done; done
@@ -79,32 +76,27 @@ pictures:
 CONVERT ?= convert
 runs-pictures: pictures
 	for name in $(PART)_4_place:$(PART)_placed $(PART)_final:$(PART)_final $(TOP)_4_place:$(TOP)_placed \
-	  $(TOP)_final:$(TOP)_final $(TOP)_congestion:$(TOP)_congestion $(PART)_eco_final:$(PART)_eco_final \
-	  $(TOP)_eco_final:$(TOP)_eco_final; do \
+	  $(TOP)_final:$(TOP)_final $(TOP)_congestion:$(TOP)_congestion; do \
 	  $(CONVERT) $(PICTURE_DIR)/$${name%%:*}.png -colors 64 PNG8:runs/$${name##*:}.png || exit 1; \
 	done
-	$(CONVERT) $(PICTURE_DIR)/$(TOP)_eco_final.png -resize 600x -colors 64 PNG8:runs/$(TOP)_small.png
+	$(CONVERT) $(PICTURE_DIR)/$(TOP)_final.png -resize 600x -colors 64 PNG8:runs/$(TOP)_small.png
 
 # the final stage's checks read both levels' extracted parasitics from the hand-off views
 ifeq ($(or $(CHECK_STAGE),final),final)
 check-flat-timing check-clock-tree check-derates: handoff-part handoff-top
 endif
 
-# every level from its RTL to GDS, the ECO of release 1.1 on the routed databases, the sign-off
-# command on both releases of each level, and the project's own checks on the release 1.1
-# databases; every part runs, and the target fails at the end if any did
+# every level from its RTL to GDS, the sign-off command on each level and the project's own checks;
+# every part runs, and the target fails at the end if any did
 # SIGNOFF_ARGS=--record renews runs/signoff.csv from the run
 SIGNOFF_ARGS ?=
-# The two releases of a level run side by side, the partition's first, since each top's levels check
-# reads its partition's run.
-signoff: part-final top eco
+# the partition's run goes first, since the top's levels check reads it
+signoff: part-final top
 	@mkdir -p $(BUILD)/signoff
 	@status=0; \
 	for level in part top; do \
-	  $(SIGNOFF) run signoff/fex_$$level.toml $(SIGNOFF_ARGS) > $(BUILD)/signoff/fex_$$level.log 2>&1 & first=$$!; \
-	  $(SIGNOFF) run signoff/fex_$${level}_eco.toml $(SIGNOFF_ARGS) > $(BUILD)/signoff/fex_$${level}_eco.log 2>&1 & \
-	  wait $$! || status=1; wait $$first || status=1; \
-	  cat $(BUILD)/signoff/fex_$$level.log $(BUILD)/signoff/fex_$${level}_eco.log; \
+	  $(SIGNOFF) run signoff/fex_$$level.toml $(SIGNOFF_ARGS) > $(BUILD)/signoff/fex_$$level.log 2>&1 || status=1; \
+	  cat $(BUILD)/signoff/fex_$$level.log; \
 	done; \
-	$(MAKE) -k checks-all $(ECO_CHECK_SETTINGS) || status=1; \
+	$(MAKE) -k checks-all || status=1; \
 	exit $$status

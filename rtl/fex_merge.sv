@@ -30,6 +30,7 @@ module fex_merge (
   logic [3:0][55:0] offered;
   logic [55:0]      winner;
   logic [2:0]       dropped;
+  logic [32:0]      drops_sum;
 
   // a goes no later than b: stamps compared modulo 16 orbits, equal stamps count as in order
   function automatic logic not_after(
@@ -113,7 +114,10 @@ module fex_merge (
     out_data <= {winner, 8'h00};
   end
 
-  // drop counter, counted a cycle after the drop; the clear wins
+  // Drops are counted a cycle after the stale heads leave, and a clear wins over the count. A sum
+  // past all ones leaves the counter at all ones.
+  assign drops_sum = {1'b0, drops} + 33'(dropped);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       dropped <= 3'd0;
@@ -122,8 +126,10 @@ module fex_merge (
       dropped <= 3'(stale[0]) + 3'(stale[1]) + 3'(stale[2]) + 3'(stale[3]);
       if (counter_clear) begin
         drops <= 32'd0;
+      end else if (drops_sum[32]) begin
+        drops <= 32'hFFFF_FFFF;
       end else begin
-        drops <= drops + 32'(dropped);
+        drops <= drops_sum[31:0];
       end
     end
   end

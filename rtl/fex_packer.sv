@@ -64,7 +64,7 @@ module fex_packer (
     end
   end
 
-  // counters, a clear wins over a count
+  // counters, a clear wins over a count and drops stops at all ones
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       hits <= 32'd0;
@@ -74,7 +74,7 @@ module fex_packer (
       drops <= 32'd0;
     end else begin
       hits <= hits + {31'd0, wr_en};
-      drops <= drops + {31'd0, drop};
+      drops <= drops + {31'd0, drop && !(&drops)};
     end
   end
 

@@ -99,6 +99,14 @@ set core_sync_first [get_pins {u_ofifo.u_rd_peer_ptr.stage1*_reg/D u_ofifo.u_rd_
   u_clkrst.u_fifo_link_rst.stage*_reg/RESET_B u_clkrst.u_link_rst.stage*_reg/RESET_B}]
 set core_scan_data [get_pins -of_objects [all_registers -cells -clock {core_clk ctl_clk}] -filter "name == SCD"]
 set link_scan_data [get_pins -of_objects [all_registers -cells -clock link_clk] -filter "name == SCD"]
+# A netlist from before the floorplan's scan replacement has no scan data inputs. The scan-hop
+# exceptions then repeat the synchronizers' own, since an empty -to is refused.
+if {[llength $core_scan_data] == 0} {
+  set core_scan_data $link_sync_first
+}
+if {[llength $link_scan_data] == 0} {
+  set link_scan_data $core_sync_first
+}
 
 # Gray pointers and flush handshakes of the output FIFO cross from link_clk to the core side through
 # two-flop synchronizers. The bound keeps the pointer bits within one core period of each other.
