@@ -33,6 +33,18 @@ VIEWS_ENV = HANDOFF_DIR=$(HANDOFF_DIR) CHECK_TOP_ODB=$(HANDOFF_TOP_ODB) CORNERS=
 VIEWS_SESSIONS = abstract:-:-:- outline:-:-:- \
   $(foreach c,$(VIEWS_CORNERS),$(foreach l,part top,$(l):$(c):logical:- $(l):$(c):physical:func $(l):$(c):physical:shift))
 
+# Port budgets of each hand-off constraint file against the flow's own file, which takes them from the
+# sign-off command's helper. Both are read on the level's final database with the flow's Liberty and
+# the hand-off's parasitics, and a port whose setup or hold slack reads better under the hand-off file
+# by more than the tolerance fails.
+HANDOFF_PART_ODB ?= $(or $(HANDOFF_PART_DIR),$(or $(BUILD),build)/fex_part)/final.odb
+BUDGET_SDC_DIR ?= $(or $(HANDOFF_SDC_DIR),flow)
+BUDGET_TOLERANCE ?= 0.001
+BUDGET_ENV = HANDOFF_DIR=$(HANDOFF_DIR) CHECK_ODB_part=$(HANDOFF_PART_ODB) CHECK_ODB_top=$(HANDOFF_TOP_ODB) \
+  CHECK_SDC_DIR=$(BUDGET_SDC_DIR) CHECK_TOLERANCE=$(BUDGET_TOLERANCE) \
+  $(foreach c,$(VIEWS_CORNERS),FLOW_LIB_$(c)='$(CELL_LIB_$(c)) $(call macro_libs,$(KIT_MACROS),$(c))')
+BUDGET_SESSIONS = $(foreach c,$(VIEWS_CORNERS),$(foreach l,part top,$(l):$(c):func $(l):$(c):shift))
+
 check-handoff:
 	@mkdir -p $(HANDOFF_DIR)/logs
 	@failed=; for session in $(VIEWS_SESSIONS); do \
@@ -45,8 +57,23 @@ check-handoff:
 	  else echo "FAIL $$session (status $$status), see $$log"; grep -h '^FAIL\|ERROR\|^Error' $$log | head -5; \
 	    failed="$$failed $$session"; fi; \
 	done; \
+	for session in $(BUDGET_SESSIONS); do \
+	  IFS=: read level corner mode <<< "$$session"; \
+	  table=$(HANDOFF_DIR)/logs/budget_$${level}_$${corner}_$${mode}.tsv; \
+	  rm -f $$table; \
+	  for constraints in own handoff; do \
+	    log=$(HANDOFF_DIR)/logs/budget_$${level}_$${corner}_$${mode}_$$constraints.log; \
+	    $(BUDGET_ENV) CHECK_LEVEL=$$level CHECK_CORNER=$$corner CHECK_MODE=$$mode CHECK_CONSTRAINTS=$$constraints \
+	      CHECK_TABLE=$$table timeout $(VIEWS_TIMEOUT) $(VIEWS_TASKSET) $(VIEWS_OPENROAD) checks/handoff_budgets.tcl \
+	      > $$log 2>&1; \
+	    status=$$?; \
+	    if [ $$status -eq 0 ] && grep -q '^PASS' $$log; then grep -h '^budget' $$log; \
+	    else echo "FAIL budget $$session $$constraints (status $$status), see $$log"; \
+	      grep -h '^FAIL\|^  \|ERROR\|^Error' $$log | head -12; failed="$$failed budget:$$session"; break; fi; \
+	  done; \
+	done; \
 	if [ -n "$$failed" ]; then echo "check-handoff: FAIL in$$failed"; exit 1; fi; \
-	echo "check-handoff: PASS, every view of $(HANDOFF_DIR) read back"
+	echo "check-handoff: PASS, every view of $(HANDOFF_DIR) read back, no port budget better than sign-off's"
 
 # Current density of each level's supply grid against the kit's limits, from the currents that a
 # sign-off run's ir check wrote. The folders are those of a whole sign-off run.

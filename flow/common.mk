@@ -69,13 +69,16 @@ define run
   tail -n 3 $(1); exit $$status
 endef
 
-# content stamp of a stage: md5 of its input files and settings, rewritten only when that changes
+# Content stamp of a stage: md5 of its input files' contents and of its settings, rewritten only when
+# that changes. Settings name files by relative path, so that a build folder serves every clone of
+# the same commit. The lines also run under make -n, which then lists only the stages whose own
+# inputs changed, and not yet those that follow from them.
 # $(call stamp,STAMP,FILES,SETTINGS)
 define stamp
 $(1): $(2) FORCE
-	@mkdir -p $$(@D)
-	@{ md5sum $(2) | sed 's/ .*//'; printf '%s\n' '$(subst ',,$(3))'; } | md5sum > $$@.new
-	@if cmp -s $$@.new $$@; then rm -f $$@.new; else mv $$@.new $$@; echo "stamp $$@ changed"; fi
+	+@mkdir -p $$(@D)
+	+@{ md5sum $(2) | sed 's/ .*//'; printf '%s\n' '$(subst ',,$(3))'; } | md5sum > $$@.new
+	+@if cmp -s $$@.new $$@; then rm -f $$@.new; else mv $$@.new $$@; echo "stamp $$@ changed"; fi
 endef
 
 # environment of an openroad stage
