@@ -12,10 +12,8 @@ PART_SDC := flow/fex_part.func.sdc
 PART_SHIFT_SDC := flow/fex_part.shift.sdc
 PERIOD_PS := 8333
 
-# partition floorplan, in um of the partition's own frame
-PART_DIE := 0 0 1237 800
-PART_HALO := 20
-PART_PIN_BAND := 240 500
+# partition floorplan, in um of the partition's own frame, derived from the cell area (make outline)
+include flow/outline.mk
 PART_TEMPLATE_MACRO := RM_IHPSG13_1P_256x16_c2_bm_bist
 PART_DERAND_MACRO := RM_IHPSG13_2P_512x32_c2_bm_bist
 PART_SCAN_CHAINS := 4
@@ -43,10 +41,14 @@ $(eval $(call synth_stage,$(PART),$(PART_MACROS),$(PART_MACROS),$(PERIOD_PS)))
 # 2 floorplan, macros, pins and scan flops
 $(PART_DIR)/2_floorplan.odb: $(PART_DIR)/2_floorplan.md5
 	$(call run,$(PART_DIR)/logs/2_1_floorplan.log,$(PART_ENV) $(PART_OPENROAD) flow/part/floorplan.tcl)
+	$(call run,$(PART_DIR)/logs/2_1_ties.log,$(PART_OPENROAD_PY) flow/ties.py floorplan \
+	  --odb $(PART_DIR)/2_1_floorplan.odb --out $(PART_DIR)/2_1_floorplan.odb --report $(PART_DIR)/2_1_ties.rpt)
 	$(call run,$(PART_DIR)/logs/2_2_macros.log,$(PART_ENV) $(PART_OPENROAD_PY) flow/part/macros.py)
 	$(call run,$(PART_DIR)/logs/2_3_pins.log,$(PART_ENV) $(PART_OPENROAD_PY) flow/part/pins.py)
+	$(call run,$(PART_DIR)/logs/2_4_spares.log,$(PART_OPENROAD_PY) flow/spares.py --odb $@ --out $@ --radius 180 \
+	  --report $(PART_DIR)/2_4_spares.rpt --floorplan-report $(PART_DIR)/2_floorplan.rpt)
 $(eval $(call stamp,$(PART_DIR)/2_floorplan.md5,$(PART_DIR)/1_synth.v $(PART_SDC) flow/common.tcl \
-  flow/part/floorplan.tcl flow/part/macros.py flow/part/pins.py,$(PART_ENV)))
+  flow/part/floorplan.tcl flow/ties.py flow/part/macros.py flow/part/pins.py flow/spares.py,$(PART_ENV)))
 
 # 3 power grid
 $(PART_DIR)/3_pdn.odb: $(PART_DIR)/3_pdn.md5
@@ -56,9 +58,11 @@ $(eval $(call stamp,$(PART_DIR)/3_pdn.md5,$(PART_DIR)/2_floorplan.odb flow/commo
 # 4 global placement, scan chains, repair and detailed placement
 $(PART_DIR)/4_2_scan.odb: $(PART_DIR)/4_1_global.md5
 	$(call run,$(PART_DIR)/logs/4_1_global.log,$(PART_ENV) $(PART_OPENROAD) flow/part/global_place.tcl)
+	$(call run,$(PART_DIR)/logs/4_1_ties.log,$(PART_OPENROAD_PY) flow/ties.py place \
+	  --odb $(PART_DIR)/4_1_global.odb --out $(PART_DIR)/4_1_global.odb --report $(PART_DIR)/4_1_ties.rpt)
 	$(call run,$(PART_DIR)/logs/4_2_scan.log,$(PART_ENV) $(PART_OPENROAD_PY) flow/part/scan_chains.py)
 $(eval $(call stamp,$(PART_DIR)/4_1_global.md5,$(PART_DIR)/3_pdn.odb $(PART_SDC) flow/common.tcl \
-  flow/part/global_place.tcl flow/part/scan_chains.py,$(PART_ENV)))
+  flow/part/global_place.tcl flow/ties.py flow/part/scan_chains.py,$(PART_ENV)))
 
 $(PART_DIR)/4_place.odb: $(PART_DIR)/4_place.md5
 	$(call run,$(PART_DIR)/logs/4_3_place.log,$(PART_ENV) QT_QPA_PLATFORM=offscreen $(PART_OPENROAD) flow/part/place.tcl)
@@ -108,7 +112,9 @@ $(PART_DIR)/final.odb: $(PART_DIR)/6_3_eco.md5
 	$(call run,$(PART_DIR)/logs/6_4_clock_stuck.log,$(PART_OPENROAD_PY) flow/clock_reroute.py --step stuck \
 	  --odb $(PART_DIR)/6_4_clock_third.odb --out $(PART_DIR)/6_4_clock_stuck.odb $(PART_CLOCK_REROUTE))
 	$(call run,$(PART_DIR)/logs/6_4_clock_fourth.log,$(PART_OPENROAD_PY) flow/clock_reroute.py --step fourth \
-	  --odb $(PART_DIR)/6_4_clock_stuck.odb --out $@.tmp --def-out $(PART_DIR)/final.def.tmp $(PART_CLOCK_REROUTE))
+	  --odb $(PART_DIR)/6_4_clock_stuck.odb --out $(PART_DIR)/6_4_clock_fourth.odb $(PART_CLOCK_REROUTE))
+	$(call run,$(PART_DIR)/logs/6_4_spares.log,$(PART_OPENROAD_PY) flow/clock_reroute.py --step spares \
+	  --odb $(PART_DIR)/6_4_clock_fourth.odb --out $@.tmp --def-out $(PART_DIR)/final.def.tmp $(PART_CLOCK_REROUTE))
 	@mv $(PART_DIR)/final.def.tmp $(PART_DIR)/final.def
 	@mv $@.tmp $@
 	$(call run,$(PART_DIR)/logs/6_3_opens.log,$(PART_ENV) $(PART_OPENROAD_PY) flow/wire_opens.py --all $@ \
@@ -155,7 +161,7 @@ $(eval $(call stamp,$(PART_DIR)/8_views.md5,$(PART_DIR)/final.odb $(PART_SDC) fl
 SIGNOFF ?= signoff
 CI_GROUPS ?= lock,design,bench,coverage,mutants
 
-ci: ci-model ci-resume ci-saturation ci-bench ci-eco-bench ci-part ci-early
+ci: ci-model ci-resume ci-saturation ci-partition ci-bench ci-part ci-early
 
 ci-model:
 	$(PYTHON) model/test_fex_model.py
@@ -189,3 +195,6 @@ clean-part:
 -include checks/exceptions.mk
 -include checks/views.mk
 -include flow/release.mk
+-include flow/derive.mk
+-include flow/area.mk
+-include tests/partition/partition.mk

@@ -1,5 +1,5 @@
 .PHONY: checks-all check-scan-part check-scan-top check-xreset-part check-xreset-top check-flat-timing \
-  check-clock-tree check-tm2 check-clock-rule check-derates check-ir-share check-antenna check-force
+  check-clock-tree check-tm2 check-clock-rule check-derates check-ir-share check-antenna check-spares check-force
 
 CHECK_PYTHON ?= python3 -B
 CHECK_KLAYOUT_PYTHON ?= $(PYTHON_EXE)
@@ -27,7 +27,7 @@ CHECK_TOP_REPORT ?= $(or $(BUILD),build)/signoff/fex_top/report.json
 CHECK_PART_CLOCKS ?= core_clk
 CHECK_TOP_CLOCKS ?= core_clk link_clk
 CHECK_CORNERS := slow typ fast
-# design descriptions of the RTL checked: empty for 1.0, _eco for the patched copy of 1.1
+# suffix of the design descriptions whose RTL is checked, none for the one in rtl/
 CHECK_RELEASE ?=
 
 # The final stage has its own netlists and the hand-off's parasitics, extracted after routing with
@@ -177,6 +177,13 @@ check-antenna:
 	  cat $(CHECK_BUILD)/antenna_part/check.log $(CHECK_BUILD)/antenna_top/check.log; \
 	  [ $$part -eq 0 ] && [ $$top -eq 0 ])
 
+# 10 spare-cell islands at both levels: contents, ties, clocks, tie wires and reach
+check-spares:
+	$(call check_run,check-spares,timeout $(CHECK_TIMEOUT) $(CHECK_OPENROAD) -python -exit \
+	  checks/spares.py --odb $(CHECK_PART_ODB) --clocks '$(CHECK_PART_CLOCKS)' --reach 200; first=$$?; \
+	  timeout $(CHECK_TIMEOUT) $(CHECK_OPENROAD) -python -exit \
+	  checks/spares.py --odb $(CHECK_TOP_ODB) --clocks '$(CHECK_TOP_CLOCKS)' --reach 200 && exit $$first)
+
 checks-all: check-scan-part check-scan-top check-xreset-part check-xreset-top check-flat-timing \
   check-clock-tree check-tm2 check-clock-rule check-derates check-ir-share check-antenna check-em-grid \
-  check-exceptions
+  check-exceptions check-spares

@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work against the requirements, by working concrete cases through it: area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards. A second review of the plan added cases C1 to C4. Findings V1 to V3 came from the review of the landed work, F1 to F7 from the review of the first full pass against the requirements and the locked limits, and G1 to G6 from the review of release 1.0's hand-off. Each finding below was shown with a failing case, and the plan was changed as stated. The last column names the testbench run (``+test=NAME``) or flow run that covers it.
+The plan was reviewed before design work against the requirements, by working concrete cases through it: area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards. A second review of the plan added cases C1 to C4. Findings V1 to V3 came from the review of the landed work, F1 to F7 from the review of the first full pass against the requirements and the locked limits, G1 to G6 from the review of release 1.0's hand-off, and H1 to H5 from the review of release 1.1, answered in release 2.0 (H3 belongs to the next ECO). Each finding below was shown with a failing case, and the plan was changed as stated. The last column names the testbench run (``+test=NAME``) or flow run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -167,3 +167,13 @@ The plan was reviewed before design work against the requirements, by working co
      - minor
      - The README gives the time of a recorded run with its thread count.
      - The README's table of commands.
+   * - H1
+     - The hand-off constraints put one arrival into each port budget, so a port path read with them was better than the block's own sign-off: by up to 0.135 ns in the partition at the slow corner and, because the timer adds a generated clock's source latency to plain port delays itself, by up to 2.38 ns on the top's AXI ports.
+     - serious
+     - The sign-off helper gives a reference register's clock pin, whose late arrival the timer uses for ``-max`` delays and its early arrival for ``-min`` delays. The hand-off writes those two arrivals into the ``-max`` and ``-min`` budgets at each corner, with a generated clock's source arrival taken off, rounded towards the pessimistic side.
+     - ``make check-handoff`` times every port of both levels in each mode and corner under the hand-off constraints and under the block's own, and fails where a hand-off slack is better by over 1 ps. It failed in all 12 budget sessions on the release 1.1 hand-off and passed on the same databases with the new constraints (largest difference 0, worst -0.001 ns).
+   * - H2
+     - The top's stamps held the partition views' absolute path, so a build folder served only the checkout that made it.
+     - minor
+     - The top names the partition's views and stream by a relative path that no rule builds, and the stamp recipes run under ``make -n``, so a dry run compares content and prints only what must be rebuilt.
+     - Two clones of one commit sharing a build folder: ``make -n`` in the second printed no stage, and ``make`` ran none.

@@ -6,7 +6,7 @@ Argus-FEX is delivered as one hard macro, ``fex_top``. The four partitions, with
 Outline
 -------
 
-Coordinates are in um from the die's southwest corner. They were read from the top's placed database, whose floorplan is the final one. The die is the L-shaped polygon with the corners (0, 0), (2694, 0), (2694, 1411), (1327, 1411), (1327, 2540) and (0, 2540). Its bounding box is 2694 x 2540 um, and the notch from (1327, 1411) to (2694, 2540) lies outside the die. The notch's inner edges are its south edge at y 1411 (x 1327 to 2694) and its west edge at x 1327 (y 1411 to 2540).
+Coordinates are in um from the die's southwest corner. They were read from the top's floorplan database of the outline that the specification's Floorplan section derives from the estimated cell areas of release 2.0. The die is the L-shaped polygon with the corners (0, 0), (2598.88, 0), (2598.88, 1419.94), (1279.44, 1419.94), (1279.44, 2540) and (0, 2540). Its bounding box is 2598.88 x 2540 um, and the notch from (1279.44, 1419.94) to (2598.88, 2540) lies outside the die. The notch's inner edges are its south edge at y 1419.94 (x 1279.44 to 2598.88) and its west edge at x 1279.44 (y 1419.94 to 2540).
 
 .. list-table::
    :header-rows: 1
@@ -15,22 +15,22 @@ Coordinates are in um from the die's southwest corner. They were read from the t
      - place
      - orientation
    * - ``u_part0``
-     - (30, 1710) to (1267, 2510)
+     - (30, 1710) to (1219.44, 2510)
      - N
    * - ``u_part1``
-     - (30, 870) to (1267, 1670)
+     - (30, 870) to (1219.44, 1670)
      - N
    * - ``u_part2``
-     - (30, 30) to (1267, 830)
+     - (30, 30) to (1219.44, 830)
      - N
    * - ``u_part3``
-     - (1427, 30) to (2664, 830)
+     - (1379.44, 30) to (2568.88, 830)
      - FN
    * - ``u_ofifo.u_ram_high.u_macro``
-     - (1978, 850) to (2663.49, 1069.77)
+     - (1882.88, 850) to (2568.37, 1069.77)
      - FS
    * - ``u_ofifo.u_ram_low.u_macro``
-     - (1978, 1130.23) to (2663.49, 1350)
+     - (1882.88, 1130.23) to (2568.37, 1350)
      - N
 
 The regions between them are given in the specification's Floorplan section.
@@ -38,7 +38,7 @@ The regions between them are given in the specification's Floorplan section.
 Pins
 ----
 
-The top has 297 signal pins and the supplies ``VDD`` and ``VSS``, whose straps are described under Power. Every signal pin is a rectangle 0.20 um wide along its edge and 0.72 um deep from the die edge. The coordinates are pin centres along the edge, and a range runs from bit 0 to the highest bit. On the south edge, the pins from x 1267.68 to 1426.08 um sit on a 0.96 um pitch and alternate between Metal2 and Metal4, starting with Metal2 at the west end. There each ``scan_out[i]`` lies just east of its ``scan_in[i]``, and where a row names several single pins they follow one another eastward in the order named.
+The top has 297 signal pins and the supplies ``VDD`` and ``VSS``, whose straps are described under Power. Every signal pin is a rectangle 0.20 um wide along its edge and 0.72 um deep from the die edge. The coordinates are pin centres along the edge, and a range runs from bit 0 to the highest bit. On the south edge, the pins from x 1220.16 to 1378.56 um sit on a 0.96 um pitch and alternate between Metal2 and Metal4, starting with Metal2 at the west end. There each ``scan_out[i]`` lies just east of its ``scan_in[i]``, and where a row names several single pins they follow one another eastward in the order named.
 
 .. list-table::
    :header-rows: 1
@@ -77,134 +77,134 @@ The top has 297 signal pins and the supplies ``VDD`` and ``VSS``, whose straps a
      - ``smp_lane5``
      - Metal2
      - south
-     - x 407.04 to 432.96
+     - x 379.20 to 406.08
    * -
      - ``smp_lane6``
      - Metal2
      - south
-     - x 2556.48 to 2530.08
+     - x 2461.44 to 2435.04
    * -
      - ``smp_lane7``
      - Metal2
      - south
-     - x 2287.20 to 2260.80
+     - x 2219.52 to 2193.12
    * - fast commands
      - ``fast_bcr``
      - Metal4
      - south
-     - x 1295.52
+     - x 1248.00
    * -
      - ``fast_cmd``
      - Metal2, Metal4
      - south
-     - x 1296.48 to 1299.36
+     - x 1248.96 to 1251.84
    * - clocks and resets
      - ``core_clk``
      - Metal2
      - south
-     - x 1300.32
+     - x 1252.80
    * -
      - ``ctl_phase``
      - Metal4
      - south
-     - x 1301.28
+     - x 1253.76
    * -
      - ``core_rst_n``
      - Metal2
      - south
-     - x 1292.64
+     - x 1245.12
    * -
      - ``ctl_rst_n``
      - Metal4
      - south
-     - x 1293.60
+     - x 1246.08
    * -
      - ``link_rst_n``
      - Metal2
      - south
-     - x 1294.56
+     - x 1247.04
    * -
      - ``link_clk``
      - Metal2
      - notch, south edge
-     - x 1839.36
+     - x 1791.84
    * - AXI4-Lite
      - ``axi_awaddr``
      - Metal2, Metal4
      - south
-     - x 1302.24 to 1316.64
+     - x 1254.72 to 1269.12
    * -
      - ``axi_araddr``
      - Metal2, Metal4
      - south
-     - x 1317.60 to 1332.00
+     - x 1270.08 to 1284.48
    * -
      - ``axi_wdata``
      - Metal2, Metal4
      - south
-     - x 1332.96 to 1362.72
+     - x 1285.44 to 1315.20
    * -
      - ``axi_wstrb``
      - Metal2, Metal4
      - south
-     - x 1363.68 to 1366.56
+     - x 1316.16 to 1319.04
    * -
      - ``axi_awvalid``, ``axi_wvalid``, ``axi_arvalid``, ``axi_bready``, ``axi_rready``
      - Metal2, Metal4
      - south
-     - x 1367.52 to 1371.36
+     - x 1320.00 to 1323.84
    * -
      - ``axi_awready``, ``axi_wready``, ``axi_arready``, ``axi_bvalid``, ``axi_rvalid``
      - Metal2, Metal4
      - south
-     - x 1372.32 to 1376.16
+     - x 1324.80 to 1328.64
    * -
      - ``axi_bresp``, ``axi_rresp``
      - Metal2, Metal4
      - south
-     - x 1377.12 to 1380.00
+     - x 1329.60 to 1332.48
    * -
      - ``axi_rdata``
      - Metal2, Metal4
      - south
-     - x 1380.96 to 1410.72
+     - x 1333.44 to 1363.20
    * - link
      - ``link_ready``, ``link_valid``, ``link_data``
      - Metal2
      - notch, south edge
-     - x 1796.16 to 1877.76, listed below
+     - x 1748.64 to 1830.24, listed below
    * - scan
      - ``scan_en``
      - Metal2
      - south
-     - x 1290.72
+     - x 1243.20
    * -
      - ``test_mode``
      - Metal4
      - south
-     - x 1291.68
+     - x 1244.16
    * -
      - ``scan_in[8]`` to ``[11]``, ``scan_out[8]`` to ``[11]``
      - Metal2 (in), Metal4 (out)
      - south
-     - x 1267.68 to 1274.40
+     - x 1220.16 to 1226.88
    * -
      - ``scan_in[0]`` to ``[7]``, ``scan_out[0]`` to ``[7]``
      - Metal2 (in), Metal4 (out)
      - south
-     - x 1275.36 to 1289.76
+     - x 1227.84 to 1242.24
    * -
      - ``scan_in[16]`` to ``[19]``, ``scan_out[16]`` to ``[19]``
      - Metal2 (in), Metal4 (out)
      - south
-     - x 1411.68 to 1418.40
+     - x 1364.16 to 1370.88
    * -
      - ``scan_in[12]`` to ``[15]``, ``scan_out[12]`` to ``[15]``
      - Metal2 (in), Metal4 (out)
      - south
-     - x 1419.36 to 1426.08
+     - x 1371.84 to 1378.56
 
-The link pins and ``link_clk`` lie on Metal2 on the notch's south edge, each from y 1410.28 to 1411.00 um, on a 2.40 um pitch. They are reached from the notch.
+The link pins and ``link_clk`` lie on Metal2 on the notch's south edge, each from y 1419.22 to 1419.94 um, on a 2.40 um pitch. They are reached from the notch.
 
 .. list-table::
    :header-rows: 1
@@ -214,109 +214,109 @@ The link pins and ``link_clk`` lie on Metal2 on the notch's south edge, each fro
      - x (um)
    * - ``link_ready``
      - in
-     - 1796.16
+     - 1748.64
    * - ``link_valid``
      - out
-     - 1798.56
+     - 1751.04
    * - ``link_data[0]``
      - out
-     - 1800.96
+     - 1753.44
    * - ``link_data[1]``
      - out
-     - 1803.36
+     - 1755.84
    * - ``link_data[2]``
      - out
-     - 1805.76
+     - 1758.24
    * - ``link_data[3]``
      - out
-     - 1808.16
+     - 1760.64
    * - ``link_data[4]``
      - out
-     - 1810.56
+     - 1763.04
    * - ``link_data[5]``
      - out
-     - 1812.96
+     - 1765.44
    * - ``link_data[6]``
      - out
-     - 1815.36
+     - 1767.84
    * - ``link_data[7]``
      - out
-     - 1817.76
+     - 1770.24
    * - ``link_data[8]``
      - out
-     - 1820.16
+     - 1772.64
    * - ``link_data[9]``
      - out
-     - 1822.56
+     - 1775.04
    * - ``link_data[10]``
      - out
-     - 1824.96
+     - 1777.44
    * - ``link_data[11]``
      - out
-     - 1827.36
+     - 1779.84
    * - ``link_data[12]``
      - out
-     - 1829.76
+     - 1782.24
    * - ``link_data[13]``
      - out
-     - 1832.16
+     - 1784.64
    * - ``link_data[14]``
      - out
-     - 1834.56
+     - 1787.04
    * - ``link_data[15]``
      - out
-     - 1836.96
+     - 1789.44
    * - ``link_clk``
      - in
-     - 1839.36
+     - 1791.84
    * - ``link_data[16]``
      - out
-     - 1841.76
+     - 1794.24
    * - ``link_data[17]``
      - out
-     - 1844.16
+     - 1796.64
    * - ``link_data[18]``
      - out
-     - 1846.56
+     - 1799.04
    * - ``link_data[19]``
      - out
-     - 1848.96
+     - 1801.44
    * - ``link_data[20]``
      - out
-     - 1851.36
+     - 1803.84
    * - ``link_data[21]``
      - out
-     - 1853.76
+     - 1806.24
    * - ``link_data[22]``
      - out
-     - 1856.16
+     - 1808.64
    * - ``link_data[23]``
      - out
-     - 1858.56
+     - 1811.04
    * - ``link_data[24]``
      - out
-     - 1860.96
+     - 1813.44
    * - ``link_data[25]``
      - out
-     - 1863.36
+     - 1815.84
    * - ``link_data[26]``
      - out
-     - 1865.76
+     - 1818.24
    * - ``link_data[27]``
      - out
-     - 1868.16
+     - 1820.64
    * - ``link_data[28]``
      - out
-     - 1870.56
+     - 1823.04
    * - ``link_data[29]``
      - out
-     - 1872.96
+     - 1825.44
    * - ``link_data[30]``
      - out
-     - 1875.36
+     - 1827.84
    * - ``link_data[31]``
      - out
-     - 1877.76
+     - 1830.24
 
 Clocks
 ------
@@ -385,7 +385,7 @@ The constraints have a functional mode and a shift mode, and neither times a cap
 Power
 -----
 
-The block's supplies are ``VDD`` and ``VSS``. They are brought out on TopMetal2 straps that run east to west, each a pin over its whole length. The straps are 10 um wide and come in pairs on an 84 um pitch, ``VSS`` below ``VDD`` with 10 um between them. The 16 lower pairs (k = 0 to 15) run from the west edge to the east edge, below the notch's south edge at y 1411 um. The 13 upper pairs (k = 16 to 28) run from the west edge to x 1325 um and end 2 um short of the notch's west edge.
+The block's supplies are ``VDD`` and ``VSS``. They are brought out on TopMetal2 straps that run east to west, each a pin over its whole length. The straps are 10 um wide and come in pairs on an 84 um pitch, ``VSS`` below ``VDD`` with 10 um between them. The 16 lower pairs (k = 0 to 15) run from the west edge to the east edge, below the notch's south edge at y 1419.94 um. The 13 upper pairs (k = 16 to 28) run from the west edge to x 1277.44 um and end 2 um short of the notch's west edge.
 
 .. list-table::
    :header-rows: 1
@@ -400,7 +400,7 @@ The block's supplies are ``VDD`` and ``VSS``. They are brought out on TopMetal2 
      - y = 99 + 84 k um
      - 0 to 28
 
-Two 5 um straps along the south edge (``VDD`` at y 11.5 um, ``VSS`` at y 19.5 um) run in two pieces, from x 30.24 to 1307.63 um and from 1398.85 to 2664 um. They reach no die edge and need no connection.
+Two 5 um straps along the south edge (``VSS`` at y 11.5 um, ``VDD`` at y 19.5 um) run in two pieces, from x 30.24 to 1250.93 um and from 1342.15 to 2568.48 um. They reach no die edge and need no connection.
 
 The chip grid must join the straps at their west ends, where the pins reach the die's west edge. The drop budgets assume that the supply enters there and nowhere else. No strap ends on the south edge. The east ends are not counted as feeds. The upper pairs face the serializer and its clock multiplier across the notch, which are usually kept on a supply of their own, and the lower pairs end on the east edge beside them. A chip grid that also joins the east ends can only lower the drop.
 
@@ -419,7 +419,7 @@ The static drop limit of 2 % of the supply is split between the levels, and each
      - 1.2 %
      - the points where the top's TopMetal2 straps cross the partition's TopMetal1 pins, at y = 74 + 84 j um (``VDD``) and 54 + 84 j um (``VSS``), j = 0 to 8, in the partition's frame
 
-Every partition sees the same crossings, because the partitions are placed at y 30, 870 and 1710 um, whole multiples of the 84 um pitch apart, and ``u_part3`` is mirrored east to west only. A change to the top's strap pitch or first pair, or to the partitions' rows, moves the crossings, and the partition's feed must then be derived again.
+Every partition sees the same crossings, because the partitions are placed at y 30, 870 and 1710 um, whole multiples of the 84 um pitch apart, and ``u_part3`` is mirrored east to west only. A change to the top's strap pitch or first pair, or to the partitions' rows, moves the crossings, and ``make outline`` derives both feeds again with the outline.
 
 Port budgets
 ------------
@@ -485,7 +485,7 @@ The reset pins are asynchronous and ``test_mode`` is static, so they have no bud
 Hand-off views
 --------------
 
-``make handoff`` writes the views of both levels from their release 1.1 databases (the ECO databases in ``build/eco/``) into ``build/handoff/``, with ``fex_part`` and ``fex_top`` as ``DESIGN``. Each file is written under a temporary name and renamed once complete. The target then reads every view back.
+``make handoff`` writes the views of both levels from their final databases (``build/fex_part`` and ``build/fex_top``) into ``build/handoff/``, with ``fex_part`` and ``fex_top`` as ``DESIGN``. Release 1.1, made as an ECO at commit fb44ef1, wrote them from its ECO databases instead. Each file is written under a temporary name and renamed once complete. The target then reads every view back.
 
 .. list-table::
    :header-rows: 1
@@ -509,15 +509,15 @@ Hand-off views
 
 The top's netlist holds the partitions as instances of ``fex_part``, so flat timing at the chip level needs the partition's views as well.
 
-The top's abstract has SIZE 2694 BY 2540, the bounding box. Its obstructions cover the L-shaped die only, and the OVERLAP layer gives the same outline as the two rectangles (0, 0) to (2694, 1411) and (0, 1411) to (1327, 2540). The notch is free, so the link pins on its edges can be reached from it. The partition's abstract is 1237 BY 800 with its obstructions clipped to its outline.
+The top's abstract has SIZE 2598.88 BY 2540, the bounding box. Its obstructions cover the L-shaped die only, and the OVERLAP layer gives the same outline as the two rectangles (0, 0) to (2598.88, 1419.94) and (0, 1419.94) to (1279.44, 2540). The notch is free, so the link pins on its edges can be reached from it. The partition's abstract is 1189.44 BY 800 with its obstructions clipped to its outline.
 
 Each timing model is written in a session with that corner alone, from the functional constraints and the parasitics of that corner, with no port driver set. The parasitics use the kit's extraction rules at nominal, with the capacitance 12 % higher at the slow corner and 12 % lower at the fast one. They name the antenna diodes, so they must be read with ``DESIGN.physical.v``.
 
-The constraints need nothing outside the hand-off. The flow's own constraints place the port budgets at the clock's mean register arrival by a helper of the sign-off command, which an integrator does not have. The hand-off writes one file for each mode and corner instead, with that mean arrival at the corner written in as a number: every input delay is raised by it and every output delay lowered by it, against a plain clock reference. The figure is the mean of the early and late arrivals, so port-path slack read with these files differs from the sign-off command's by up to 0.135 ns at the slow corner, 0.085 ns at typical and 0.058 ns at fast, inputs reading better and outputs worse. The link constraints use plain clock references and are copied as they are.
+The constraints need nothing outside the hand-off. The flow's own constraints refer the port budgets, by a helper of the sign-off command that an integrator does not have, to the clock pin of the register nearest the clock's mean register arrival, and the timer counts a ``-max`` delay from that pin's late arrival and a ``-min`` delay from its early one. The hand-off writes one file for each mode and corner instead, against a plain clock reference, in which the late arrival at that corner is added to every ``-max`` input delay and taken off every ``-max`` output delay, and the early arrival likewise for ``-min``. The timer adds a generated clock's source latency to plain port delays itself, so the figures for ``ctl_clk`` count from the output of its clock gate. Each figure is rounded to the picosecond towards the pessimistic side, so port slack read with these files is never better than the sign-off command's and at most 1 ps worse. The link constraints use plain clock references and are copied as they are.
 
 Each signal pin of both abstracts carries ``ANTENNAGATEAREA`` (inputs, under ``ANTENNAMODEL OXIDE1``) or ``ANTENNADIFFAREA`` (outputs and pins with diodes), summed from the cells and diodes that the pin's net reaches inside the block, each with the ``LAYER`` at which that area joins the pin's wiring. No partial metal area is written, so the block's own wire on a pin's net is not seen from above.
 
-``make check-handoff`` reads the views back with the kit's LEF and Liberty and, for the top, the partition's abstract and model. At every corner it links both netlists of each level, reads the parasitics with the netlist that has every cell, and reads the constraints of both modes, in a session in which Tcl's ``source`` is refused for any file outside the hand-off folder. It parses both abstracts, requires the antenna data on every signal pin, and compares the partition's pins, pin shapes and obstructions with the 1.0 abstract. It compares the scan tables with the netlists and the top's abstract and model with its ports, and checks the top's abstract against its outline. A missing or empty view, an unlinked cell, a loaded net without parasitics, a flop count or port list that differs, or an obstruction or pin outside the die fails the check.
+``make check-handoff`` reads the views back with the kit's LEF and Liberty and, for the top, the partition's abstract and model. At every corner it links both netlists of each level, reads the parasitics with the netlist that has every cell, and reads the constraints of both modes, in a session in which Tcl's ``source`` is refused for any file outside the hand-off folder. It parses both abstracts, requires the antenna data on every signal pin, and compares the partition's pins, pin shapes and obstructions with the 1.0 abstract. It compares the scan tables with the netlists and the top's abstract and model with its ports, and checks the top's abstract against its outline. For each level, mode and corner it then times every port twice on the level's final database, with the flow's Liberty and the hand-off's parasitics as the sign-off runs read them: once with the flow's own constraints and the sign-off command's helper, and once with the hand-off's file. A missing or empty view, an unlinked cell, a loaded net without parasitics, a flop count or port list that differs, an obstruction or pin outside the die, or a port whose setup or hold slack under the hand-off's file is better than under the flow's own by more than 1 ps fails the check.
 
 Note that the kit's own Liberty, which ``make check-handoff`` reads, is a later revision than the copy that the flow and the sign-off runs read. It gives input pins a range of capacitance and moves hold slack by tens of picoseconds, so hold slack on the block's paths read at the chip level can differ from the block's own by that much.
 
@@ -537,9 +537,9 @@ The block's own figures from the stricter antenna deck are listed in the run rec
 Serializer keep-outs
 ~~~~~~~~~~~~~~~~~~~~
 
-The notch holds no shape of the block, and the abstract has no obstruction in it. The link pins and ``link_clk`` sit on the notch's south edge on Metal2, and the serializer's wiring must leave room to reach them. The block's TopMetal2 straps above y 1411 um end at x 1325 um, 2 um short of the notch's west edge, which is the kit's minimum TopMetal2 spacing.
+The notch holds no shape of the block, and the abstract has no obstruction in it. The link pins and ``link_clk`` sit on the notch's south edge on Metal2, and the serializer's wiring must leave room to reach them. The block's TopMetal2 straps above y 1419.94 um end at x 1277.44 um, 2 um short of the notch's west edge, which is the kit's minimum TopMetal2 spacing.
 
 Supply join
 ~~~~~~~~~~~
 
-The chip's TopMetal2 grid must continue the 29 ``VDD`` and 29 ``VSS`` straps across the die's west edge, where each strap has a pin shape from x 0 to 2 um. The 16 lower pairs have the same pin shape at the east edge, from x 2692 to 2694 um, for a chip that also joins them there.
+The chip's TopMetal2 grid must continue the 29 ``VDD`` and 29 ``VSS`` straps across the die's west edge, where each strap has a pin shape from x 0 to 2 um. The 16 lower pairs have the same pin shape at the east edge, from x 2596.88 to 2598.88 um, for a chip that also joins them there.

@@ -263,7 +263,7 @@ In ``shift`` mode ``test_mode`` selects ``core_clk`` for the control and link do
 Floorplan
 ---------
 
-The die is a near-square bounding box of 2694 x 2540 um with its northeast quarter notched out for the serializer and its clock multiplier. Coordinates are in um from the die's southwest corner.
+The die is a near-square bounding box of 2598.88 x 2540 um with its northeast quarter notched out for the serializer and its clock multiplier. Coordinates are in um from the die's southwest corner.
 
 .. list-table::
    :header-rows: 1
@@ -273,45 +273,49 @@ The die is a near-square bounding box of 2694 x 2540 um with its northeast quart
      - orientation
      - note
    * - ``u_part2``
-     - (30, 30) to (1267, 830)
+     - (30, 30) to (1219.44, 830)
      - N
      - lanes from the south edge
    * - ``u_part1``
-     - (30, 870) to (1267, 1670)
+     - (30, 870) to (1219.44, 1670)
      - N
      - lanes from the west edge
    * - ``u_part0``
-     - (30, 1710) to (1267, 2510)
+     - (30, 1710) to (1219.44, 2510)
      - N
      - lanes from the west edge
    * - pin column
-     - (1267, 30) to (1427, 830)
+     - (1219.44, 30) to (1379.44, 830)
      -
      - south-edge pins, core clock root, AXI slave
    * - ``u_part3``
-     - (1427, 30) to (2664, 830)
+     - (1379.44, 30) to (2568.88, 830)
      - FN
      - lanes from the south edge
    * - merge band
-     - (1267, 830) to (1968, 1391)
+     - (1219.44, 830) to (1872.88, 1399.94)
      -
      - merge, timing, framer, register bridge; link pins on its north edge
    * - output FIFO
-     - (1978, 850) to (2664, 1350)
+     - (1882.88, 850) to (2568.88, 1350)
      - MX below, R0 above
      - pins face the 60 um gap between the macros, which holds the FIFO's data registers
    * - notch
-     - (1327, 1411) to (2694, 2540)
+     - (1279.44, 1419.94) to (2598.88, 2540)
      -
      - outside the die
    * - notch channel
-     - (1267, 1391) to (1317, 2510)
+     - (1219.44, 1399.94) to (1269.44, 2510)
      -
      - the buses of ``u_part0``
 
-Inside a partition (1237 x 800 um in its own frame), the derandomizer macros (685.5 x 219.8 um) sit at the northeast corner (R0, pins facing south) and the southeast corner (MX, pins facing north), and the 360 um band between them holds the packer, the derandomizer control and the record port. The template macros (236.8 x 118.8 um) sit along the north edge of the west part, the first flush with the core's west edge and the second against the derandomizer's halo, each over its lane's pileup splitter, and the lane pins are on the south edge under them. All other signal pins lie in the lower 260 um of the east edge band (y 240 to 500), the clock pin on Metal5 and the rest on Metal3.
+Inside a partition (1189.44 x 800 um in its own frame), the derandomizer macros (685.5 x 219.8 um) sit at the northeast corner (R0, pins facing south) and the southeast corner (MX, pins facing north), and the 360 um band between them holds the packer, the derandomizer control and the record port. The template macros (236.8 x 118.8 um) sit along the north edge of the west part, the first flush with the core's west edge and the second against the derandomizer's halo, each over its lane's pileup splitter, and the lane pins are on the south edge under them. Their halos overlap each other and the derandomizer's. All other signal pins lie in the lower 260 um of the east edge band (y 240 to 500), the clock pin on Metal5 and the rest on Metal3.
 
-Starting utilization is the standard-cell area of the scan-inserted netlist at the floorplan over the level's placement region. The placement region is the core less the macro and partition footprints with their halos (20 um in the partition, 2 um at the top) and less the plain channels, which carry soft placement blockages and take repeaters only (the channels between stacked partitions, the notch channel and the strips under the south partitions). The targets are 54 % in the partition and 50 % at the top, each held within one point by the floorplan check of its level, which also reports the flow's figure (placed cells over the core less macros and halos). The partition's 306,227 um2 of cells at the floorplan need 567,000 um2 of placement region, which a core of 1232 x 797.6 um leaves beside the macros. Its outline of 1237 x 800 um then gives a die area of 989,600 um2, under the ceiling of 992,000 um2. The top's bounding box of 2694 x 2540 um gives 6,842,760 um2, under the ceiling of 6,860,000 um2.
+Starting utilization is the standard-cell area of the scan-inserted netlist at the floorplan over the level's placement region. The placement region is the core less the macro and partition footprints with their halos and less the plain channels, which carry soft placement blockages and take repeaters only (the channels between stacked partitions, the notch channel and the strips under the south partitions). The partition's macros have 20 um halos. The top's blocks have none, and its rows are cut 2 um around them. The targets are 54 % in the partition and 50 % at the top, each held within half a point by the floorplan check of its level, which also reports the flow's figure (placed cells over the core less macros and halos). The channels between stacked partitions are 40 um wide at most.
+
+Both outlines are derived from the cell area at the floorplan by ``make outline`` (``flow/outline.py``), which also writes the supply feed points of both levels. The partition keeps its height of 800 um and its macros' corners, and its width is the whole number of 0.48 um sites that comes nearest to 54 % and lets the top meet its own target. The width is taken out of the gap between the two template macros, where the core less their halos is 659 um high, so each site adds 316 um2 of placement region. Below a width of 1184.64 um the template macros no longer fit beside the derandomizer. The top's width is twice the partition's plus the 160 um pin column and two 30 um margins, and its height of 2540 um holds three partitions, two channels and the margins. The notch's lower edge sets the merge band's height. Its core edge lies on the 3.78 um row grid, above the output FIFO and between two TopMetal2 pairs, and each row adds about 5,100 um2 of placement region.
+
+The sizes above follow from the estimates of the cell area at the floorplan in the release 2.0 area budget, 291,400 um2 in the partition and 305,900 um2 at the top, which need 539,630 um2 and 611,800 um2 of placement region. The partition's width of 1189.44 um gives 539,657 um2 (54.00 %) with a core of 1184.64 x 797.58 um, and a die area of 951,552 um2 against 989,600 um2 in release 1.1. The top's notch at y 1419.94 gives 611,196 um2 (50.05 %), and its bounding box gives 6,601,155 um2 against 6,842,760 um2.
 
 Clock trees
 -----------
@@ -418,14 +422,14 @@ The variants reproduce the findings that the rules above answer: a safe delay on
 RTL freeze
 ----------
 
-The RTL was frozen after the first full pass of both levels to GDS and sign-off, with ``HISTORY`` at 12. Since then an RTL change needs a reason from a report, a review or a failing test, and it is made as an ECO on the frozen design's database, with its own sign-off configuration. The last change before the freeze guarded the packer's and the derandomizer's assertions by the reset, because gate-level simulation of the top started some partitions in a random state in which they fired before reset had acted. The synthesized netlist did not change.
+The RTL was frozen after the first full pass of both levels to GDS and sign-off, with ``HISTORY`` at 12. Since then an RTL change needs a reason from a report, a review or a failing test. Release 1.1 was made as an ECO on the frozen design's database, with sign-off configurations of its own. Release 2.0 is built from ``rtl/`` by the full flow, and the ECO stages stay in ``flow/eco.mk`` for a later change. The last change before the freeze guarded the packer's and the derandomizer's assertions by the reset, because gate-level simulation of the top started some partitions in a random state in which they fired before reset had acted. The synthesized netlist did not change.
 
 Release 1.1 ECO
 ---------------
 
-Release 1.1 makes ``DROPS`` and ``MERGE_DROPS`` saturate (Interface, Fast commands). It is made as an ECO on the routed databases of release 1.0, whose RTL, constraints and flow stay as they are, so that ``make`` still rebuilds the 1.0 databases. The RTL change is ``eco/saturating_drops.patch``, which ``make eco-rtl`` applies to a copy of the RTL in ``build/eco/src``. The top's functional constraints change in the same way (``eco/crossing_exceptions.patch``): their crossing exceptions name the synchronizers' first stages and the scan hops between the clock domains, in place of whole clocks, so that no other crossing can hide under them. The patched copy is synthesized with the 1.0 synthesis script and settings.
+Release 1.1 makes ``DROPS`` and ``MERGE_DROPS`` saturate (Interface, Fast commands). It was made at commit fb44ef1 as an ECO on the routed databases of release 1.0, whose RTL, constraints and flow stayed as they were, so that ``make`` still rebuilt the 1.0 databases. The RTL change was the patch ``eco/saturating_drops.patch``, which ``make eco-rtl`` applied to a copy of the RTL in the build folder. The top's functional constraints changed with it (``eco/crossing_exceptions.patch``). Their crossing exceptions name the synchronizers' first stages and the scan hops between the clock domains in place of whole clocks, so that no other crossing can hide under them. The patched copy was synthesized with the 1.0 synthesis script and settings. From release 2.0 both changes are in ``rtl/`` and ``flow/fex_top.func.sdc``, and the patches and the release 1.1 configurations are kept only in the history at that commit.
 
-The ECO stage of each level (``flow/eco/netlist_eco.py``) brings in the fan-in cones of the changed registers from the patched synthesis, down to registers, macro pins and ports, whose names match the routed database. The registers' D pins move to the new cones, and the old gates that nothing else reads are removed. A new net over the kit's fanout limit of 8 drives buffers that share its loads, since synthesis leaves fanout to the flow's repair. The new cells are placed at free sites next to their logic with every start cell locked, and the fillers are put back. Only the changed nets are routed, with every other net held as fixed wiring. An unchanged net whose wire blocks a new cell's pin is routed again as well, except the clock nets above the leaf level, which keep their routing rule. Antenna diodes are added where the rerouted nets need them. No global placement, clock tree synthesis or full detailed route is run again. The partition is done first, and the top's ECO reads its new layout and timing views. The partition's abstract must not change, which ``make check-handoff`` compares.
+The ECO stage of each level (``flow/eco/netlist_eco.py``) brings in the fan-in cones of the changed registers from the patched synthesis, down to registers, macro pins and ports, whose names match the routed database. The registers' D pins move to the new cones, and the old gates that nothing else reads are removed. A new net over the kit's fanout limit of 8 drives buffers that share its loads, since synthesis leaves fanout to the flow's repair. The new cells are placed at free sites next to their logic with every start cell locked, and the fillers are put back. Only the changed nets are routed, with every other net held as fixed wiring. An unchanged net whose wire blocks a new cell's pin is routed again as well, except the clock nets above the leaf level, which keep their routing rule. Antenna diodes are added where the rerouted nets need them. No global placement, clock tree synthesis or full detailed route is run again. The partition is done first, and the top's ECO reads its new layout and timing views. In release 1.1 the partition's abstract had to stay as in 1.0, which ``make check-handoff`` compared.
 
 .. list-table::
    :header-rows: 1
@@ -449,7 +453,7 @@ The ECO stage of each level (``flow/eco/netlist_eco.py``) brings in the fan-in c
      - 143 (135 read by nothing else)
      - 36
 
-The counts are those of the patched synthesis and the 1.0 database, which the ECO stage reports before it edits anything. The sign-off configurations ``signoff/fex_part_eco.toml`` and ``signoff/fex_top_eco.toml`` bound the ECO's figures from them. A start cell is never moved or resized. The cells added are the new cone and its fanout buffers, plus at most one antenna diode for each of their output nets. The cells removed are at most the 1.0 cone's gates, since none of their nets carries a diode in the 1.0 database. A net routed again is a net of the new cone, a leaf net that gains loads, a net of the 1.0 cone that is removed, a net that the removed gates read, or an unchanged net that gives way at a new cell's pins, at most one for each new cell.
+The counts are those of the patched synthesis and the 1.0 database, which the ECO stage reports before it edits anything. The release 1.1 sign-off configurations (``fex_part_eco`` and ``fex_top_eco``) bounded the ECO's figures from them. A start cell is never moved or resized. The cells added are the new cone and its fanout buffers, plus at most one antenna diode for each of their output nets. The cells removed are at most the 1.0 cone's gates, since none of their nets carries a diode in the 1.0 database. A net routed again is a net of the new cone, a leaf net that gains loads, a net of the 1.0 cone that is removed, a net that the removed gates read, or an unchanged net that gives way at a new cell's pins, at most one for each new cell.
 
 .. list-table::
    :header-rows: 1
@@ -470,7 +474,9 @@ The counts are those of the patched synthesis and the 1.0 database, which the EC
      - at most 580 (183 + 37 + 138 + 37 + 183, rounded up)
      - at most 550 (164 + 36 + 143 + 36 + 164, rounded up)
 
-Each [frozen] table starts from the level's 1.0 final database and keeps its ports, pins, pin order, outline, clock tree, placement and supply layers (TopMetal1, and TopMetal2 at the top). The removed gates are listed as its exceptions (``make eco-frozen`` writes the list from the ECO's report). Equivalence is proved against the patched synthesis, and the testbench runs on the patched RTL and on the ECO netlists. The saturation itself is tested by ``tests/saturation`` (``make ci-saturation``), which presets the counters by deposit, because no bench run can count to 2\ :sup:`32`. The sign-off command's own mutants cannot reach that test, since its mutated design is flattened and a deposit names the RTL's hierarchy. Faults planted in the ECO patch (``tests/cases/faults``) are run by the sign-off command's faults check against that test instead.
+Each [frozen] table started from the level's 1.0 final database and kept its ports, pins, pin order, outline, clock tree, placement and supply layers (TopMetal1, and TopMetal2 at the top). The removed gates were listed as its exceptions, which ``make eco-frozen`` wrote from the ECO's report. Equivalence was proved against the patched synthesis, and the testbench ran on the patched RTL and on the ECO netlists.
+
+The saturation itself is tested on ``rtl/`` by ``tests/saturation`` (``make ci-saturation``), which presets the counters by deposit, because no bench run can count to 2\ :sup:`32`. The sign-off command's own mutants cannot reach that test, since its mutated design is flattened and a deposit names the RTL's hierarchy. Faults planted in the saturating counters (``tests/cases/faults``) are run by the ``faults`` check of each level's sign-off configuration against that test instead.
 
 Release 2.0 area budget
 -----------------------
@@ -488,7 +494,7 @@ A spare-cell island holds two scan flip-flops with reset, two NAND2, two NOR2, o
      - ``fex_part`` um2
      - ``fex_top`` um2
    * - release 1.1 cell area
-     - 355,946
+     - 355,945
      - 372,367
    * - tie cells in 1.1
      - 23,783 (3,277 cells)
@@ -503,7 +509,7 @@ A spare-cell island holds two scan flip-flops with reset, two NAND2, two NOR2, o
      - +4,936
      - +8,885
    * - expected release 2.0 cell area
-     - 341,091 (-4.2 %)
+     - 341,090 (-4.2 %)
      - 356,301 (-4.3 %)
    * - bound of the 2.0 sign-off goal ``cell_area_um2``
      - 348,800

@@ -1,27 +1,22 @@
+import os
 import re
 import sys
 
 from openroad import Design, Tech
 
-# targets of the top floorplan, in um
-DIE = [(0, 0), (2694, 0), (2694, 1411), (1327, 1411), (1327, 2540), (0, 2540)]
-NOTCH = (1327, 1411, 2694, 2540)
-PARTITIONS = {
-    "u_part0": ((30, 1710, 1267, 2510), "R0"),
-    "u_part1": ((30, 870, 1267, 1670), "R0"),
-    "u_part2": ((30, 30, 1267, 830), "R0"),
-    "u_part3": ((1427, 30, 2664, 830), "MY"),
-}
+# targets of the top floorplan, in um; the outline follows from the partition's width and the
+# cell area (flow/outline.py)
 PARTITION_MASTER = "fex_part"
+WEST_COLUMN = ("u_part2", "u_part1", "u_part0")
 MAX_CHANNEL = 40.0
 NOTCH_CHANNEL = 60.0
-PIN_COLUMN = (1267, 1427)
-MERGE_BAND = (1267, 830, 1968, 1391)
-FIFO = (1978, 850, 2664, 1350)
+CORE_INSET = 10.0
+PIN_COLUMN_WIDTH = 160.0
 FIFO_MACRO = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 FIFO_GAP = 60.0
+FIFO_CLEARANCE = 10.0
 UTILIZATION = 0.50
-UTILIZATION_TOLERANCE = 0.01
+UTILIZATION_TOLERANCE = 0.005
 MAX_DENSITY = 0.72
 SIGNAL_LAYERS = ("Metal2", "Metal3", "Metal4", "Metal5")
 STRAP_LAYER = "TopMetal2"
@@ -83,9 +78,51 @@ def corners(polygon):
     return points
 
 
+def numbers(name):
+    return [float(value) for value in os.environ[name].split()]
+
+
+# plan from the flow settings: an L with the notch at the northeast, u_part2, u_part1 and u_part0
+# stacked in the west column, u_part3 east of the pin column at the south, the output FIFO at the
+# east end of the merge band
+values = numbers("TOP_DIE")
+DIE = list(zip(values[0::2], values[1::2]))
+check(len(DIE) == 6 and DIE[0] == (0, 0) and DIE[1][1] == 0 and DIE[1][0] == DIE[2][0] and DIE[2][1] == DIE[3][1]
+      and DIE[3][0] == DIE[4][0] and DIE[4][1] == DIE[5][1] and DIE[5][0] == 0 and DIE[3][0] < DIE[2][0]
+      and DIE[3][1] < DIE[4][1], f"flow die {DIE} is not an L notched at the northeast")
+NOTCH = (DIE[3][0], DIE[3][1], DIE[1][0], DIE[4][1]) if len(DIE) == 6 else (0, 0, 0, 0)
+master = block.getDataBase().findMaster(PARTITION_MASTER)
+check(master is not None, f"no partition master {PARTITION_MASTER}")
+part_width = um(master.getWidth()) if master else 0
+part_height = um(master.getHeight()) if master else 0
+plan = os.environ["TOP_PARTS"].split()
+PARTITIONS = {}
+for i in range(0, len(plan), 4):
+    name, x, y, orient = plan[i], float(plan[i + 1]), float(plan[i + 2]), plan[i + 3]
+    PARTITIONS[name] = ((x, y, x + part_width, y + part_height), orient)
+check(sorted(PARTITIONS) == sorted(WEST_COLUMN + ("u_part3",)), f"flow partitions {sorted(PARTITIONS)}")
+PIN_COLUMN = tuple(numbers("TOP_PIN_COLUMN"))
+FIFO = tuple(numbers("TOP_FIFO"))
+if sorted(PARTITIONS) == sorted(WEST_COLUMN + ("u_part3",)):
+    column = [PARTITIONS[name][0] for name in WEST_COLUMN]
+    south, east = PARTITIONS["u_part2"][0], PARTITIONS["u_part3"][0]
+    check(all(box[0] == column[0][0] for box in column) and all(a[3] < b[1] for a, b in zip(column, column[1:]))
+          and all(PARTITIONS[name][1] == "R0" for name in WEST_COLUMN),
+          "flow partitions u_part2, u_part1 and u_part0 not stacked in the west column")
+    check(east[1] == south[1] and PARTITIONS["u_part3"][1] == "MY", "flow partition u_part3 not at the south, mirrored")
+    check(same(PIN_COLUMN, (south[2], east[0])) and abs(PIN_COLUMN[1] - PIN_COLUMN[0] - PIN_COLUMN_WIDTH) <= TOLERANCE,
+          f"flow pin column {PIN_COLUMN} is not the {PIN_COLUMN_WIDTH} um between u_part2 and u_part3")
+    check(abs(FIFO[2] - east[2]) <= TOLERANCE and FIFO[1] >= east[3],
+          f"flow output FIFO {FIFO} not at the east end of the merge band above u_part3")
+    MERGE_BAND = (PIN_COLUMN[0], east[3], FIFO[0] - FIFO_CLEARANCE, NOTCH[1] - 2 * CORE_INSET)
+else:
+    MERGE_BAND = (0, 0, 0, 0)
+
+
 # die outline with the notch
 die = corners(block.getDieAreaPolygon())
-check(sorted(die) == sorted(DIE), f"die outline {die}, plan {DIE}")
+check(len(die) == len(DIE) and same([v for p in sorted(die) for v in p], [v for p in sorted(DIE) for v in p]),
+      f"die outline {die}, plan {DIE}")
 core = corners(block.getCoreAreaPolygon())
 core_box = (min(x for x, _ in core), min(y for _, y in core), max(x for x, _ in core), max(y for _, y in core))
 check(not any(NOTCH[0] < x < NOTCH[2] and NOTCH[1] < y < NOTCH[3] for x, y in core), "core reaches into the notch")
@@ -184,6 +221,14 @@ for blockage in block.getBlockages():
         channels.append(box)
 region = free - sum((box[2] - box[0]) * (box[3] - box[1]) for box in channels)
 check(channels, "no channel blockages")
+notch_channel = [box for box in channels if abs(box[2] - (NOTCH[0] - CORE_INSET)) <= TOLERANCE]
+check(len(notch_channel) == 1, f"{len(notch_channel)} notch channel blockages")
+for box in channels:
+    if box in notch_channel:
+        check(abs(box[2] - box[0] - (NOTCH_CHANNEL - CORE_INSET)) <= TOLERANCE, f"notch channel blockage {box}")
+    else:
+        check(min(box[2] - box[0], box[3] - box[1]) <= MAX_CHANNEL + TOLERANCE,
+              f"channel {box} wider than {MAX_CHANNEL} um")
 utilization = None
 if floorplan_report:
     with open(floorplan_report) as report:
@@ -193,7 +238,7 @@ if floorplan_report:
     else:
         utilization = float(fields["cell_area_um2"]) / region
         check(abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE,
-              f"starting utilization {100 * utilization:.1f} %, target {100 * UTILIZATION:.0f} % within one point")
+              f"starting utilization {100 * utilization:.2f} %, target {100 * UTILIZATION:.0f} % within half a point")
 for inst in cells:
     check(inst.isPlaced(), f"{inst.getName()} not placed")
     box = box_um(inst.getBBox())
@@ -315,8 +360,11 @@ def loads(net):
     return found, ports
 
 
-flops = {inst.getName() for inst in cells if re.search(r"df|sdf", inst.getMaster().getName())}
-scan_flops = {inst.getName() for inst in cells if inst.getMaster().findMTerm("SCD") is not None}
+# spare flops of the islands stay out of the chains
+flops = {inst.getName() for inst in cells
+         if re.search(r"df|sdf", inst.getMaster().getName()) and not inst.getName().startswith("spare")}
+scan_flops = {inst.getName() for inst in cells
+              if inst.getMaster().findMTerm("SCD") is not None and not inst.getName().startswith("spare")}
 check(flops == scan_flops, f"{len(flops - scan_flops)} flops without scan")
 first_stage = re.compile(r"\.stage1(\[\d+\])?_reg$")
 chained = set()
@@ -356,7 +404,7 @@ print(f"cell_area_um2 {cell_area:.0f}")
 print(f"channel_area_um2 {free - region:.0f}")
 print(f"placement_region_um2 {region:.0f}")
 if utilization is not None:
-    print(f"starting_utilization_pct {100 * utilization:.1f}")
+    print(f"starting_utilization_pct {100 * utilization:.2f}")
 print(f"cells_over_free_area_pct {100 * density:.1f}")
 print(f"wide_{STRAP_LAYER}_lines {len(wide)} spacing_errors {spacing_errors}")
 print(f"scan_flops {len(scan_flops)} chained {len(chained)}")

@@ -28,6 +28,9 @@ step runs on the routed database, after the last routing of the stage before it:
 4. As 2, for any marker that 3 made; then antennas on the nets that gave way are repaired with the
    tree nets held.
 
+The spares step then routes the spare islands' tie nets alone on Metal1 and Metal2, every other net
+held as in 1, so that a metal-only ECO can cut any tie of a spare input on those two layers.
+
 Each pass runs in a session of its own, since the router keeps the design it read between calls.
 Pin access points stored by earlier routing are cleared before each pass, since the router stops
 with a segmentation fault writing access points back otherwise (seen in the first trial).
@@ -46,10 +49,12 @@ from openroad import Design, Tech
 TRUNK_LAYERS = ("Metal4", "Metal5")
 
 parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
-parser.add_argument("--step", choices=("first", "second", "third", "stuck", "stuck_net", "fourth"), required=True,
+parser.add_argument("--step", choices=("first", "second", "third", "stuck", "stuck_net", "fourth", "spares"),
+                    required=True,
                     help="first: the tree nets routed again alone; second: the other nets give way; third: the "
                          "tree nets' own markers; stuck: wide wires ended at their vias at markers among tree nets; fourth: the "
-                         "other nets give way again, and antennas")
+                         "other nets give way again, and antennas; spares: the spare islands' tie nets routed again "
+                         "alone on their own layers")
 parser.add_argument("--odb", required=True, help="routed database")
 parser.add_argument("--out", required=True, help="database to write")
 parser.add_argument("--def-out", help="DEF to write as well")
@@ -71,6 +76,11 @@ parser.add_argument("--access-layers", default="Metal2-Metal5",
 parser.add_argument("--access", type=float, default=3.0,
                     help="the rule's bound on wire below Metal4, in um a segment and a pin")
 parser.add_argument("--stuck-net", help="for --step stuck_net: the net to route again")
+parser.add_argument("--spare-prefix", default="spare", help="name prefix of the spare islands' cells and nets")
+parser.add_argument("--spare-layers", default="Metal1-Metal2", help="routing layers of the spare islands' tie nets")
+parser.add_argument("--spare-iterations", type=int, default=20,
+                    help="router iterations of the spares pass; a marker against a held net cannot clear, and the "
+                         "router would otherwise run all 64 on it")
 parser.add_argument("--threads", type=int, required=True)
 parser.add_argument("--report", required=True)
 options = parser.parse_args()
@@ -511,6 +521,104 @@ def end_at_vias(net, places):
     return changed
 
 
+def route_spares():
+    """The spare islands' tie nets routed again alone on the spare layers (Metal1 and Metal2), every
+    other net held, so that a metal-only ECO can cut them. Their guides are replaced by guides on
+    those layers over the island. An island whose nets the router leaves in a marker or off those
+    layers keeps its earlier wires, which the spare check then reports. Returns the report's lines."""
+    start = time.time()
+    low, high = (tech.getDB().getTech().findLayer(name) for name in options.spare_layers.split("-"))
+    if low is None or high is None:
+        sys.exit(f"clock reroute: unknown spare layers {options.spare_layers}")
+    allowed = [layer for layer in tech.getDB().getTech().getLayers() if layer.getType() == "ROUTING"
+               and low.getRoutingLevel() <= layer.getRoutingLevel() <= high.getRoutingLevel()]
+    ties = [net for net in block.getNets() if net.getName().startswith(options.spare_prefix) and not net.isSpecial()]
+    if not ties:
+        sys.exit(f"clock reroute: no nets named {options.spare_prefix}*")
+    unrouted = [net.getName() for net in ties if net.getWire() is None]
+    if unrouted:
+        sys.exit(f"clock reroute: spare nets without wire before the pass: {unrouted[:5]}")
+    lines = [f"spares_nets {len(ties)}"]
+    lines += [f"spares_wire_before_um {name} {length:.1f}" for name, length in sorted(layer_lengths(ties).items())]
+
+    # guides on the allowed layers over each net's pins and one gcell around them
+    grid = block.getGCellGrid()
+    grid_x, grid_y = list(grid.getGridX()), list(grid.getGridY())
+    die = block.getDieArea()
+    grid_x.append(die.xMax())
+    grid_y.append(die.yMax())
+    saved = {}
+    for net in ties:
+        saved[net.getName()] = [(guide.getLayer(), guide.getViaLayer(), guide.getBox(), guide.isCongested())
+                                for guide in net.getGuides()]
+        net.clearGuides()
+        boxes = [iterm.getBBox() for iterm in net.getITerms()]
+        x0, y0 = min(box.xMin() for box in boxes), min(box.yMin() for box in boxes)
+        x1, y1 = max(box.xMax() for box in boxes), max(box.yMax() for box in boxes)
+        columns = [i for i in range(len(grid_x) - 1) if grid_x[i + 1] > x0 and grid_x[i] < x1]
+        rows = [j for j in range(len(grid_y) - 1) if grid_y[j + 1] > y0 and grid_y[j] < y1]
+        columns = range(max(0, columns[0] - 1), min(len(grid_x) - 1, columns[-1] + 2))
+        rows = range(max(0, rows[0] - 1), min(len(grid_y) - 1, rows[-1] + 2))
+        for i in columns:
+            for j in rows:
+                box = odb.Rect(grid_x[i], grid_y[j], grid_x[i + 1], grid_y[j + 1])
+                for index, layer in enumerate(allowed):
+                    odb.dbGuide_create(net, layer, layer, box, False)
+                    if index + 1 < len(allowed):
+                        odb.dbGuide_create(net, layer, allowed[index + 1], box, False)
+
+    # every other net held, the tie nets' wires set aside until the result is judged
+    names = {net.getName() for net in ties}
+    others = [net for net in block.getNets()
+              if not net.isSpecial() and net.getWire() is not None and net.getName() not in names]
+    held = hold(others)
+    earlier = {}
+    for net in ties:
+        earlier[net.getName()] = net.getWire()
+        net.getWire().detach()
+    clear_access_points()
+    tcl(f"set_routing_layers -signal {options.spare_layers} -clock {options.spare_layers}")
+    drc = fresh(f"{report_base}_spares_drc.rpt")
+    tcl(f"detailed_route -output_drc {drc} -droute_end_iter {options.spare_iterations} -verbose 1")
+    release(held)
+
+    # islands judged whole: a net without wire, with wire off the allowed layers or in a marker
+    # sends its island back to its earlier wires
+    allowed_names = {layer.getName() for layer in allowed}
+    bad = set()
+    for nets, _, _ in marker_boxes(drc):
+        bad |= {name for name in nets if name in names}
+    for net in ties:
+        if net.getWire() is None:
+            bad.add(net.getName())
+            continue
+        layers = {shape[1].getName() for shape in wire_shapes(net) if shape[0] == "rect"}
+        layers |= {layer.getName() for layer, *_ in (patch_rects(net) or [])}
+        if not layers <= allowed_names:
+            bad.add(net.getName())
+    island_of = {net.getName(): net.getName().split("_")[1] for net in ties}
+    reverted = sorted({island_of[name] for name in bad}, key=lambda island: (len(island), island))
+    for net in ties:
+        if island_of[net.getName()] in reverted:
+            if net.getWire() is not None:
+                odb.dbWire_destroy(net.getWire())
+            earlier[net.getName()].attach(net)
+        else:
+            # a wire is destroyed with a net, since the database refuses a wire without one
+            spent = odb.dbNet_create(block, f"{net.getName()}_earlier")
+            earlier[net.getName()].attach(spent)
+            odb.dbNet_destroy(spent)
+        net.clearGuides()
+        for layer, via_layer, box, congested in saved[net.getName()]:
+            odb.dbGuide_create(net, layer, via_layer, box, congested)
+    lines += [f"spares_pass_markers {markers(drc)}", f"spares_pass_s {time.time() - start:.0f}",
+              f"spares_islands_rerouted {len(set(island_of.values())) - len(reverted)}",
+              f"spares_islands_kept_earlier {len(reverted)}" + "".join(f" {island}" for island in reverted),
+              f"spares_nets_failed {len(bad)}" + "".join(f" {name}" for name in sorted(bad))]
+    lines += [f"spares_wire_after_um {name} {length:.1f}" for name, length in sorted(layer_lengths(ties).items())]
+    return lines
+
+
 if options.step in ("first", "third"):
     # 1. the tree nets alone on Metal4 and Metal5, for a few iterations, since most markers are with
     # held nets; 3. the same again once the other nets have given way, for more iterations, so that
@@ -647,6 +755,13 @@ elif options.step in ("second", "fourth"):
             lines.append(f"antenna_round_markers {markers(antenna_drc)}")
         lines.append(f"antenna_violations {antennas}")
         lines += [f"tree_wire_after_um {name} {length:.1f}" for name, length in sorted(layer_lengths(trees).items())]
+    design.writeDb(options.out)
+    if options.def_out:
+        tcl(f"write_def {options.def_out}")
+    with open(options.report, "a") as report:
+        report.write("\n".join(lines) + "\n")
+elif options.step == "spares":
+    lines = route_spares()
     design.writeDb(options.out)
     if options.def_out:
         tcl(f"write_def {options.def_out}")

@@ -61,22 +61,3 @@ name = "*"
 modes = ["shift"]
 input_ns = [0.0, 16.0]
 output_ns = [0.0, 20.0]
-
-# The chip's supply is taken to reach the block only at the west ends of the TopMetal2 straps, on
-# the edge that faces the pad ring (Integration notes, Power). No strap ends on the south edge, and
-# the east ends are left unfed because they lie against the serializer or beside it.
-[power]
-sources.VDD = [
-  ["TopMetal2", 1.0, 104.0], ["TopMetal2", 1.0, 188.0], ["TopMetal2", 1.0, 272.0], ["TopMetal2", 1.0, 356.0], ["TopMetal2", 1.0, 440.0], ["TopMetal2", 1.0, 524.0],
-  ["TopMetal2", 1.0, 608.0], ["TopMetal2", 1.0, 692.0], ["TopMetal2", 1.0, 776.0], ["TopMetal2", 1.0, 860.0], ["TopMetal2", 1.0, 944.0], ["TopMetal2", 1.0, 1028.0],
-  ["TopMetal2", 1.0, 1112.0], ["TopMetal2", 1.0, 1196.0], ["TopMetal2", 1.0, 1280.0], ["TopMetal2", 1.0, 1364.0], ["TopMetal2", 1.0, 1448.0], ["TopMetal2", 1.0, 1532.0],
-  ["TopMetal2", 1.0, 1616.0], ["TopMetal2", 1.0, 1700.0], ["TopMetal2", 1.0, 1784.0], ["TopMetal2", 1.0, 1868.0], ["TopMetal2", 1.0, 1952.0], ["TopMetal2", 1.0, 2036.0],
-  ["TopMetal2", 1.0, 2120.0], ["TopMetal2", 1.0, 2204.0], ["TopMetal2", 1.0, 2288.0], ["TopMetal2", 1.0, 2372.0], ["TopMetal2", 1.0, 2456.0]
-]
-sources.VSS = [
-  ["TopMetal2", 1.0, 84.0], ["TopMetal2", 1.0, 168.0], ["TopMetal2", 1.0, 252.0], ["TopMetal2", 1.0, 336.0], ["TopMetal2", 1.0, 420.0], ["TopMetal2", 1.0, 504.0],
-  ["TopMetal2", 1.0, 588.0], ["TopMetal2", 1.0, 672.0], ["TopMetal2", 1.0, 756.0], ["TopMetal2", 1.0, 840.0], ["TopMetal2", 1.0, 924.0], ["TopMetal2", 1.0, 1008.0],
-  ["TopMetal2", 1.0, 1092.0], ["TopMetal2", 1.0, 1176.0], ["TopMetal2", 1.0, 1260.0], ["TopMetal2", 1.0, 1344.0], ["TopMetal2", 1.0, 1428.0], ["TopMetal2", 1.0, 1512.0],
-  ["TopMetal2", 1.0, 1596.0], ["TopMetal2", 1.0, 1680.0], ["TopMetal2", 1.0, 1764.0], ["TopMetal2", 1.0, 1848.0], ["TopMetal2", 1.0, 1932.0], ["TopMetal2", 1.0, 2016.0],
-  ["TopMetal2", 1.0, 2100.0], ["TopMetal2", 1.0, 2184.0], ["TopMetal2", 1.0, 2268.0], ["TopMetal2", 1.0, 2352.0], ["TopMetal2", 1.0, 2436.0]
-]

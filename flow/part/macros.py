@@ -77,7 +77,11 @@ if lanes != [0, 1]:
 west_end = derand_x - halo
 template_width = templates[0].getMaster().getWidth()
 first_x = up(core.xMin(), pitch_x)
-last_x = down(west_end - halo - template_width, pitch_x)
+last_x = down(west_end - template_width, pitch_x)
+# NWell and Metal3 of the macros reach their boundary, so they stand at least 5 um apart
+template_gap = 5 * dbu
+if last_x < first_x + template_width + template_gap:
+    fail(f"the west part ({(west_end - core.xMin()) / dbu:.2f} um) is too narrow for two template macros")
 for inst in templates:
     lane = lane_of(inst)
     master = inst.getMaster()

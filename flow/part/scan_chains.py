@@ -44,11 +44,11 @@ def centre(inst):
     return (box.xMin() + box.xMax()) // 2, (box.yMin() + box.yMax()) // 2
 
 
-# scan flops, each with its functional output
+# scan flops, each with its functional output; the spare islands' flops stay out of the chains
 flops = []
 for inst in block.getInsts():
     master = inst.getMaster()
-    if master.findMTerm("SCD") is None or master.findMTerm("SCE") is None:
+    if master.findMTerm("SCD") is None or master.findMTerm("SCE") is None or inst.getName().startswith("spare"):
         continue
     output = "Q" if master.findMTerm("Q") is not None else "Q_N"
     flops.append((inst, output))

@@ -175,12 +175,57 @@ proc branch_count {corners} {
   return [expr {max(1, int(ceil(double([path_length $corners]) / $::pitch)))}]
 }
 
+# channels and strips by their soft blockages
+set channels {}
+foreach {x0 y0 x1 y1} $::env(TOP_CHANNELS) {
+  lappend channels [lmap value [list $x0 $y0 $x1 $y1] { expr {round($value * $dbu)} }]
+}
+
+proc channel_of {x y} {
+  foreach box $::channels {
+    lassign $box x0 y0 x1 y1
+    if {$x0 <= $x && $x <= $x1 && $y0 <= $y && $y <= $y1} {
+      return [lsearch -exact $::channels $box]
+    }
+  }
+  return -1
+}
+
+# An L, or else a Z along a channel's middle, whichever keeps its buffers off the blocks. The
+# channel between the two northern partitions is reached only by a Z up the notch channel.
+proc clear_path {start end} {
+  if {![catch {l_path $start $end [branch_count [list $start $end]]} corners]} {
+    return $corners
+  }
+  lassign $start x0 y0
+  lassign $end x1 y1
+  foreach box $::channels {
+    lassign $box cx0 cy0 cx1 cy1
+    set xm [expr {($cx0 + $cx1) / 2}]
+    set ym [expr {($cy0 + $cy1) / 2}]
+    foreach corners [list [list $start [list $xm $y0] [list $xm $y1] $end] \
+                          [list $start [list $x0 $ym] [list $x1 $ym] $end]] {
+      set clear 1
+      foreach point [path_points $corners [branch_count $corners]] {
+        if {[blocked $point]} {
+          set clear 0
+        }
+      }
+      if {$clear} {
+        return $corners
+      }
+    }
+  }
+  error "no clear path from $start to $end"
+}
+
 # loads of the core clock port, sorted by kind
 set port_net [[$block findBTerm core_clk] getNet]
 set part_pins {}
 set write_clocks {}
 set column_flops {}
 set band_flops {}
+set channel_flops [dict create]
 set gate_pin ""
 set test_pin ""
 set split_y [expr {round($::env(TOP_CLOCK_SPLIT) * $dbu)}]
@@ -197,7 +242,10 @@ foreach iterm [$port_net getITerms] {
     set test_pin $iterm
   } else {
     lassign [centre $iterm] x y
-    if {$y < $split_y} {
+    set channel [channel_of $x $y]
+    if {[string match spare* [$inst getName]] && $channel >= 0} {
+      dict lappend channel_flops $channel $iterm
+    } elseif {$y < $split_y} {
       lappend column_flops $iterm
     } else {
       lappend band_flops $iterm
@@ -205,7 +253,8 @@ foreach iterm [$port_net getITerms] {
   }
 }
 puts "core clock loads: [llength $part_pins] partitions, [llength $write_clocks] SRAM clocks,\
-  [llength $column_flops] column and [llength $band_flops] band sinks"
+  [llength $column_flops] column and [llength $band_flops] band sinks,\
+  [llength [concat {*}[dict values $channel_flops]]] spare flops in [dict size $channel_flops] channels"
 if {[llength $part_pins] != 4 || [llength $write_clocks] != 2 || $gate_pin eq "" || $test_pin eq ""} {
   error "unexpected loads on the core clock"
 }
@@ -304,6 +353,15 @@ foreach {name flops} [list column $column_flops band $band_flops] {
   lappend tree_nets [lay_branch $name $top_net $corners [branch_count $corners] $flops]
 }
 
+# Spare flops in the channels and strips, each channel's on a branch and tree of its own, since the
+# column and band trees would otherwise stretch across the partitions to reach them
+set spare_flops [dict create]
+dict for {channel flops} $channel_flops {
+  set corners [clear_path $hub [sink_centre $flops]]
+  lappend tree_nets [lay_branch spare_$channel $hub_net $corners [branch_count $corners] $flops]
+  dict set spare_flops spare_$channel $flops
+}
+
 # control clock gate, FIFO write clocks and the link mux's test input
 foreach {name loads} [list gate [list $gate_pin] fifo_write $write_clocks link_test [list $test_pin]] {
   set target [sink_centre $loads]
@@ -381,6 +439,9 @@ proc branch_arrivals {} {
   dict set core gate [late $::ctl_flops]
   dict set core fifo_write [expr {[late $::write_clocks] + $early}]
   dict set core link_test [shift_link_arrival]
+  dict for {name flops} $::spare_flops {
+    dict set core $name [late $flops]
+  }
   dict set link link [late $::link_flops]
   dict set link fifo_read [expr {[late $::read_clocks] + $early}]
   return [list $core $link]
@@ -415,8 +476,12 @@ proc pad_branch {name count} {
 # buffer is measured after each round.
 set tolerance $::env(TOP_CLOCK_TOLERANCE)
 set step $::env(TOP_CLOCK_DELAY_GAIN)
+# The spare branches are padded up to the target but never set it, since their flops time no path
+# until an ECO uses them.
 set arrivals [branch_arrivals]
-set targets [lmap hub $arrivals { tcl::mathfunc::max {*}[dict values $hub] }]
+set targets [lmap hub $arrivals {
+  tcl::mathfunc::max {*}[dict values [dict filter $hub script {name arrival} {expr {![string match spare_* $name]}}]]
+}]
 set report [open $build/5_cts_balance.rpt w]
 for {set round 0} {1} {incr round} {
   puts $report [format "round %d, delay buffer gain %.3f ns" $round $step]

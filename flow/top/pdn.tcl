@@ -22,9 +22,10 @@ add_pdn_stripe -grid core -layer TopMetal1 -width 3.28 -pitch 37.8 -offset 9.45 
 # each channel between the partitions. Without it the channel repair adds its own pair there at
 # the minimum spacing.
 set pitch $::env(TOP_TM2_PITCH)
+set width 10.0
 set core_y [expr {[[[ord::get_db_block] getCoreArea] yMin] / double([[ord::get_db_block] getDbUnitsPerMicron])}]
-set offset [expr {fmod($::env(TOP_TM2_FIRST) - $core_y, $pitch) + 5.0}]
-add_pdn_stripe -grid core -layer TopMetal2 -width 10.0 -pitch $pitch -offset $offset -spacing 10.0 \
+set offset [expr {fmod($::env(TOP_TM2_FIRST) - $core_y, $pitch) + $width / 2}]
+add_pdn_stripe -grid core -layer TopMetal2 -width $width -pitch $pitch -offset $offset -spacing 10.0 \
   -extend_to_boundary
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}

@@ -28,8 +28,13 @@ foreach port {scan_en test_mode} {
 
 # The scan enable reaches every flop, and repair leaves a net that case analysis holds alone. It
 # gets a tree by location, eight loads or groups a buffer, with repeaters at a fixed pitch on the
-# way to each group.
+# way to each group. The last buffer before a group of loads is a smaller cell, since its loads
+# lie within one cluster. A group with a load that global placement left in the notch keeps the
+# larger cell, because legalization moves that load hundreds of um and one such group of
+# sg13g2_buf_2 read 1.08 ns of slew.
 set enable_cell [[ord::get_db] findMaster $::env(TOP_SCAN_ENABLE_BUFFER)]
+set enable_leaf_cell [[ord::get_db] findMaster $::env(TOP_SCAN_ENABLE_LEAF_BUFFER)]
+set enable_leaves 0
 set enable_pitch [expr {round($::env(TOP_SCAN_ENABLE_PITCH) * [[ord::get_db_block] getDbUnitsPerMicron])}]
 set enable_count 0
 set enable_keepouts {}
@@ -39,14 +44,21 @@ foreach inst [[ord::get_db_block] getInsts] {
     lappend enable_keepouts [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   }
 }
+set enable_holes $enable_keepouts
+foreach blockage [[ord::get_db_block] getBlockages] {
+  if {![$blockage isSoft]} {
+    set box [$blockage getBBox]
+    lappend enable_holes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
 
 proc pin_location {iterm} {
   set box [$iterm getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-proc enable_blocked {x y} {
-  foreach box $::enable_keepouts {
+proc enable_blocked {x y {boxes enable_keepouts}} {
+  foreach box [set ::$boxes] {
     lassign $box x0 y0 x1 y1
     if {$x0 < $x && $x < $x1 && $y0 < $y && $y < $y1} {
       return 1
@@ -72,9 +84,9 @@ proc halves {loads} {
   return [list [lrange $sorted 0 [expr {$middle - 1}]] [lrange $sorted $middle end]]
 }
 
-proc enable_buffer {x y input} {
+proc enable_buffer {x y input master} {
   set output [odb::dbNet_create [ord::get_db_block] scan_enable_$::enable_count]
-  set inst [odb::dbInst_create [ord::get_db_block] $::enable_cell scan_enable_buffer_$::enable_count]
+  set inst [odb::dbInst_create [ord::get_db_block] $master scan_enable_buffer_$::enable_count]
   incr ::enable_count
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
@@ -117,6 +129,12 @@ proc enable_tree {loads net from} {
     set dy [expr {abs($y1 - $y0)}]
     set steps [expr {max(1, int(ceil(double($dx + $dy) / $::enable_pitch)))}]
     set input $net
+    set leaf [expr {[llength $group] <= 8}]
+    foreach load $group {
+      if {![[[$load getInst] getMaster] isBlock] && [enable_blocked {*}[pin_location $load] enable_holes]} {
+        set leaf 0
+      }
+    }
     for {set i 1} {$i <= $steps} {incr i} {
       set walk [expr {($dx + $dy) * $i / $steps}]
       set first [expr {$across ? $dx : $dy}]
@@ -129,7 +147,12 @@ proc enable_tree {loads net from} {
         set x [expr {$x0 + ($x1 > $x0 ? $rest : -$rest)}]
         set y [expr {$y0 + ($y1 > $y0 ? $along : -$along)}]
       }
-      set input [enable_buffer $x $y $input]
+      if {$leaf && $i == $steps} {
+        set input [enable_buffer $x $y $input $::enable_leaf_cell]
+        incr ::enable_leaves
+      } else {
+        set input [enable_buffer $x $y $input $::enable_cell]
+      }
     }
     enable_tree $group $input [list $x1 $y1]
   }
@@ -144,7 +167,7 @@ foreach iterm [[$enable_root getNet] getITerms] {
   }
 }
 enable_tree $enable_loads [$enable_root getNet] [pin_location $enable_root]
-puts "scan enable tree: [llength $enable_loads] loads, $enable_count buffers"
+puts "scan enable tree: [llength $enable_loads] loads, $enable_count buffers, $enable_leaves of them leaves"
 
 repair_design
 detailed_placement
@@ -164,6 +187,23 @@ write_stage 4_place
 # timing at the slow corner
 report_timing_summary $build/4_place_timing.rpt slow 20
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/4_place_drv.rpt
+
+# slew on the scan enable tree, which repair leaves alone; the figure holds in the shift mode too,
+# since both modes give the port the same driving cell
+set worst 0
+set worst_pin ""
+foreach pin [get_pins -of_objects [get_nets {scan_en_buffered scan_enable_*}]] {
+  set slew [get_property $pin slew_max]
+  if {$slew > $worst} {
+    set worst $slew
+    set worst_pin [get_full_name $pin]
+  }
+}
+set out [open $build/4_place_enable.rpt w]
+puts $out "enable_buffers $enable_count"
+puts $out "enable_leaf_buffers $enable_leaves"
+puts $out "enable_max_slew_ns [format %.3f $worst] $worst_pin"
+close $out
 
 # worst endpoints with the logic depth of their paths, repeaters left out
 proc report_paths {file args} {

@@ -46,9 +46,10 @@ def centre(inst):
     return (box.xMin() + box.xMax()) // 2, (box.yMin() + box.yMax()) // 2
 
 
-# scan flops
+# scan flops, those of the spare islands aside
 flops = [inst for inst in block.getInsts()
-         if inst.getMaster().findMTerm("SCD") is not None and inst.getMaster().findMTerm("SCE") is not None]
+         if inst.getMaster().findMTerm("SCD") is not None and inst.getMaster().findMTerm("SCE") is not None
+         and not inst.getName().startswith("spare")]
 if len(flops) < 2 * chains:
     fail(f"{len(flops)} scan flops for {chains} chains")
 

@@ -9,35 +9,26 @@ TOP_SDC := flow/fex_top.func.sdc
 # the partition as a hardened block, by its abstract and timing views; the rest are SRAMs
 TOP_PART_MASTER := fex_part
 TOP_MACROS := $(filter-out $(TOP_PART_MASTER),$(call design_field,$(TOP),macros))
-# The views are named by their absolute path, which no rule builds, so that the top's stages pick up
-# whatever the partition's own flow last wrote and never start that flow themselves.
-TOP_PART_VIEWS ?= $(abspath $(BUILD)/$(TOP_PART_MASTER)/views)
+# The views are named with a "./" step, which make does not fold, so no rule builds that name and the
+# top's stages pick up whatever the partition's own flow last wrote without starting that flow
+# themselves. The name stays relative, so that the stamps that hold it serve every clone.
+TOP_PART_VIEWS ?= $(BUILD)/$(TOP_PART_MASTER)/./views
 TOP_PART_LEF := $(TOP_PART_VIEWS)/$(TOP_PART_MASTER).lef
 TOP_PART_LIBS := $(foreach c,$(CORNERS),$(TOP_PART_VIEWS)/$(TOP_PART_MASTER)_$(c).lib)
 EXTRA_LEF_fex_top = $(TOP_PART_LEF)
 $(foreach c,$(CORNERS),$(eval EXTRA_LIB_fex_top_$(c) = $(TOP_PART_VIEWS)/$(TOP_PART_MASTER)_$(c).lib))
 
-# floorplan, in um from the die's southwest corner
-TOP_DIE := 0 0 2694 0 2694 1411 1327 1411 1327 2540 0 2540
-TOP_CORE := 30 10 2664 10 2664 1401 1317 1401 1317 2510 30 2510
-TOP_NOTCH_KEEPOUT := 1317 1401 2664 2510
-TOP_PARTS := u_part0 30 1710 R0 u_part1 30 870 R0 u_part2 30 30 R0 u_part3 1427 30 MY
-TOP_CHANNEL := 40
-TOP_PIN_COLUMN := 1267 1427
-TOP_FIFO := 1978 850 2664 1350
+# floorplan, in um from the die's southwest corner, derived from the cell area (make outline):
+# TOP_DIE, TOP_CORE, TOP_NOTCH_KEEPOUT, TOP_PARTS, TOP_CHANNEL, TOP_PIN_COLUMN, TOP_FIFO, TOP_LINK_PINS,
+# TOP_CHANNELS, TOP_TM2_PITCH, TOP_TM2_FIRST, TOP_CLOCK_HUB, TOP_CLOCK_SPLIT and TOP_ROUTE_CUTS
+include flow/outline.mk
 TOP_FIFO_MACRO := RM_IHPSG13_2P_512x32_c2_bm_bist
 TOP_MACRO_HALO := 2
-TOP_LINK_PINS := 1837 1411
-# Soft blockages: the channels between the partitions, the notch channel, and the strips under the
-# south partitions, which hold port buffers only. Logic placed under u_part3 overflowed the strip's
-# few horizontal tracks at global route.
-TOP_CHANNELS := 30 830 1267 870  30 1670 1267 1710  1267 1391 1317 2510  30 10 1267 30  1427 10 2664 30
-TOP_TM2_PITCH := 84
-TOP_TM2_FIRST := 835
 TOP_SCAN_CHAINS := 4
 TOP_SCAN_FIRST := 16
 TOP_DENSITY := 0.70
 TOP_SCAN_ENABLE_BUFFER := sg13g2_buf_8
+TOP_SCAN_ENABLE_LEAF_BUFFER := sg13g2_buf_2
 TOP_SCAN_ENABLE_PITCH := 300
 TOP_PORT_BUFFER := sg13g2_buf_4
 
@@ -46,7 +37,8 @@ TOP_SETTINGS = TOP_DIE='$(TOP_DIE)' TOP_CORE='$(TOP_CORE)' TOP_NOTCH_KEEPOUT='$(
   TOP_FIFO='$(TOP_FIFO)' TOP_FIFO_MACRO=$(TOP_FIFO_MACRO) TOP_MACRO_HALO=$(TOP_MACRO_HALO) \
   TOP_LINK_PINS='$(TOP_LINK_PINS)' TOP_CHANNELS='$(TOP_CHANNELS)' TOP_PART_MASTER=$(TOP_PART_MASTER) \
   TOP_SCAN_CHAINS=$(TOP_SCAN_CHAINS) TOP_SCAN_FIRST=$(TOP_SCAN_FIRST) TOP_DENSITY=$(TOP_DENSITY) \
-  TOP_SCAN_ENABLE_BUFFER=$(TOP_SCAN_ENABLE_BUFFER) TOP_SCAN_ENABLE_PITCH=$(TOP_SCAN_ENABLE_PITCH) \
+  TOP_SCAN_ENABLE_BUFFER=$(TOP_SCAN_ENABLE_BUFFER) TOP_SCAN_ENABLE_LEAF_BUFFER=$(TOP_SCAN_ENABLE_LEAF_BUFFER) \
+  TOP_SCAN_ENABLE_PITCH=$(TOP_SCAN_ENABLE_PITCH) \
   TOP_PORT_BUFFER=$(TOP_PORT_BUFFER) \
   TOP_TM2_PITCH=$(TOP_TM2_PITCH) TOP_TM2_FIRST=$(TOP_TM2_FIRST)
 TOP_ENV = $(call stage_env,$(TOP),$(TOP_MACROS),$(TOP_SDC)) $(TOP_SETTINGS)
@@ -57,8 +49,6 @@ TOP_OPENROAD = $(TOP_TASKSET) $(OPENROAD_RUN)
 TOP_OPENROAD_PY = $(TOP_TASKSET) $(OPENROAD_PY)
 
 # clock tree: the trunk and branches laid by script, the sink trees below their taps by the tree builder
-TOP_CLOCK_HUB := 1347 870
-TOP_CLOCK_SPLIT := 830
 TOP_CLOCK_PITCH := 400
 TOP_CLOCK_LANE := 12
 TOP_CLOCK_BUFFER := sg13g2_buf_8
@@ -97,8 +87,6 @@ TOP_CLOCK_LAYERS := Metal4-Metal5
 # buses turn north, by 304 at global route; at 0.4 and 0.35 that routed, but with detours of up to
 # 4 mm around u_part3 that cost 2.2 ns.
 TOP_GRT_ADJUST := Metal2 0.3 Metal3 0.3 Metal4 0.15 Metal5 0.15
-# cuts for the track count: name, x range and y in um
-TOP_ROUTE_CUTS := notch_channel 1267 1327 1690 pin_column 1267 1427 600
 TOP_DIODE := sg13g2_antennanp
 TOP_FILL_CELLS := sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 TOP_ANTENNA_ROUNDS := 2
@@ -110,7 +98,7 @@ TOP_ROUTE_SETTINGS = TOP_CLOCK_LAYERS=$(TOP_CLOCK_LAYERS) TOP_GRT_ADJUST='$(TOP_
 
 # stream: the kit's cells and SRAMs, and the partition's own stream once it exists
 KLAYOUT ?= klayout
-TOP_PART_GDS ?= $(abspath $(BUILD)/$(TOP_PART_MASTER)/final.gds)
+TOP_PART_GDS ?= $(BUILD)/$(TOP_PART_MASTER)/./final.gds
 TOP_GDS_FILES := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(foreach m,$(TOP_MACROS),$(SRAM_DIR)/gds/$(m).gds)
 TOP_GDS_SETTINGS = TOP_KLAYOUT_TECH=$(PLATFORM_DIR)/sg13g2.lyt TOP_GDS_FILES='$(TOP_GDS_FILES)' \
   TOP_PART_GDS=$(TOP_PART_GDS) TOP_GDS_ALLOW_EMPTY='RM_IHPSG13_\dP_BITKIT_16x2_.*'
@@ -124,9 +112,13 @@ $(eval $(call synth_stage,$(TOP),$(TOP_PART_MASTER) $(TOP_MACROS),$(TOP_MACROS),
 # 2 floorplan, partitions, macros, pins, blockages and scan flops
 $(TOP_DIR)/2_floorplan.odb: $(TOP_DIR)/2_floorplan.md5
 	$(call run,$(TOP_DIR)/logs/2_1_floorplan.log,$(TOP_ENV) $(TOP_OPENROAD) flow/top/floorplan.tcl)
+	$(call run,$(TOP_DIR)/logs/2_1_ties.log,$(TOP_OPENROAD_PY) flow/ties.py floorplan --partition $(TOP_PART_MASTER) \
+	  --odb $(TOP_DIR)/2_1_floorplan.odb --out $(TOP_DIR)/2_1_floorplan.odb --report $(TOP_DIR)/2_1_ties.rpt)
 	$(call run,$(TOP_DIR)/logs/2_2_floorplan.log,$(TOP_ENV) $(TOP_OPENROAD_PY) flow/top/floorplan.py)
+	$(call run,$(TOP_DIR)/logs/2_3_spares.log,$(TOP_OPENROAD_PY) flow/spares.py --odb $@ --out $@ --radius 180 \
+	  --report $(TOP_DIR)/2_3_spares.rpt --floorplan-report $(TOP_DIR)/2_floorplan.rpt)
 $(eval $(call stamp,$(TOP_DIR)/2_floorplan.md5,$(TOP_DIR)/1_synth.v $(TOP_SDC) $(TOP_PART_LEF) \
-  flow/common.tcl flow/top/floorplan.tcl flow/top/floorplan.py,$(TOP_ENV)))
+  flow/common.tcl flow/top/floorplan.tcl flow/ties.py flow/top/floorplan.py flow/spares.py,$(TOP_ENV)))
 
 # 3 power grid
 $(TOP_DIR)/3_pdn.odb: $(TOP_DIR)/3_pdn.md5
@@ -136,9 +128,11 @@ $(eval $(call stamp,$(TOP_DIR)/3_pdn.md5,$(TOP_DIR)/2_floorplan.odb flow/common.
 # 4 global placement and scan chains, then repair, detailed placement and reports
 $(TOP_DIR)/4_1_global.odb: $(TOP_DIR)/4_1_global.md5
 	$(call run,$(TOP_DIR)/logs/4_1_global.log,$(TOP_ENV) $(TOP_OPENROAD) flow/top/global_place.tcl)
+	$(call run,$(TOP_DIR)/logs/4_1_ties.log,$(TOP_OPENROAD_PY) flow/ties.py place --partition $(TOP_PART_MASTER) \
+	  --odb $(TOP_DIR)/4_1_global.odb --out $(TOP_DIR)/4_1_global.odb --report $(TOP_DIR)/4_1_ties.rpt)
 	$(call run,$(TOP_DIR)/logs/4_2_scan.log,$(TOP_ENV) $(TOP_OPENROAD_PY) flow/top/scan_chains.py)
 $(eval $(call stamp,$(TOP_DIR)/4_1_global.md5,$(TOP_DIR)/3_pdn.odb $(TOP_SDC) $(TOP_PART_LIBS) flow/common.tcl \
-  flow/top/global_place.tcl flow/top/scan_chains.py,$(TOP_ENV)))
+  flow/top/global_place.tcl flow/ties.py flow/top/scan_chains.py,$(TOP_ENV)))
 
 $(TOP_DIR)/4_place.odb: $(TOP_DIR)/4_place.md5
 	$(call run,$(TOP_DIR)/logs/4_3_place.log,$(TOP_ENV) QT_QPA_PLATFORM=offscreen $(TOP_OPENROAD) flow/top/place.tcl)
@@ -217,7 +211,9 @@ $(TOP_DIR)/final.odb: $(TOP_DIR)/8_eco.md5
 	$(call run,$(TOP_DIR)/logs/8_1_clock_stuck.log,$(TOP_OPENROAD_PY) flow/clock_reroute.py --step stuck \
 	  --odb $(TOP_DIR)/8_1_clock_third.odb --out $(TOP_DIR)/8_1_clock_stuck.odb $(TOP_CLOCK_REROUTE))
 	$(call run,$(TOP_DIR)/logs/8_1_clock_fourth.log,$(TOP_OPENROAD_PY) flow/clock_reroute.py --step fourth \
-	  --odb $(TOP_DIR)/8_1_clock_stuck.odb --out $(TOP_DIR)/final.odb.tmp --def-out $(TOP_DIR)/final.def.tmp \
+	  --odb $(TOP_DIR)/8_1_clock_stuck.odb --out $(TOP_DIR)/8_1_clock_fourth.odb $(TOP_CLOCK_REROUTE))
+	$(call run,$(TOP_DIR)/logs/8_1_spares.log,$(TOP_OPENROAD_PY) flow/clock_reroute.py --step spares \
+	  --odb $(TOP_DIR)/8_1_clock_fourth.odb --out $(TOP_DIR)/final.odb.tmp --def-out $(TOP_DIR)/final.def.tmp \
 	  $(TOP_CLOCK_REROUTE))
 	@mv $(TOP_DIR)/final.def.tmp $(TOP_DIR)/final.def
 	@mv $(TOP_DIR)/final.odb.tmp $(TOP_DIR)/final.odb
