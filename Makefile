@@ -73,7 +73,9 @@ $(eval $(call stamp,$(PART_DIR)/4_place.md5,$(PART_DIR)/4_2_scan.odb $(PART_SDC)
 # 5 clock tree, then setup and hold repair on the propagated clock
 $(PART_DIR)/5_cts.odb: $(PART_DIR)/5_cts.md5
 	$(call run,$(PART_DIR)/logs/5_cts.log,$(PART_ENV) $(PART_OPENROAD) flow/part/cts.tcl)
-$(eval $(call stamp,$(PART_DIR)/5_cts.md5,$(PART_DIR)/4_place.odb $(PART_SDC) flow/common.tcl flow/clock_rules.tcl \
+	$(call run,$(PART_DIR)/logs/5_ties.log,$(PART_OPENROAD_PY) flow/ties.py repair --odb $@ --out $@ \
+	  --report $(PART_DIR)/5_ties.rpt)
+$(eval $(call stamp,$(PART_DIR)/5_cts.md5,$(PART_DIR)/4_place.odb $(PART_SDC) flow/common.tcl flow/clock_rules.tcl flow/ties.py \
   flow/part/cts.tcl,$(PART_ENV)))
 
 # 6 global route with repair, then detailed route, antennas and fill
@@ -114,7 +116,9 @@ $(PART_DIR)/final.odb: $(PART_DIR)/6_3_eco.md5
 	$(call run,$(PART_DIR)/logs/6_4_clock_fourth.log,$(PART_OPENROAD_PY) flow/clock_reroute.py --step fourth \
 	  --odb $(PART_DIR)/6_4_clock_stuck.odb --out $(PART_DIR)/6_4_clock_fourth.odb $(PART_CLOCK_REROUTE))
 	$(call run,$(PART_DIR)/logs/6_4_spares.log,$(PART_OPENROAD_PY) flow/clock_reroute.py --step spares \
-	  --odb $(PART_DIR)/6_4_clock_fourth.odb --out $@.tmp --def-out $(PART_DIR)/final.def.tmp $(PART_CLOCK_REROUTE))
+	  --spare-markers keep --odb $(PART_DIR)/6_4_clock_fourth.odb --out $(PART_DIR)/6_4_spares.odb $(PART_CLOCK_REROUTE))
+	$(call run,$(PART_DIR)/logs/6_4_spares_give_way.log,$(PART_OPENROAD_PY) flow/clock_reroute.py --step spares_give_way \
+	  --odb $(PART_DIR)/6_4_spares.odb --out $@.tmp --def-out $(PART_DIR)/final.def.tmp $(PART_CLOCK_REROUTE))
 	@mv $(PART_DIR)/final.def.tmp $(PART_DIR)/final.def
 	@mv $@.tmp $@
 	$(call run,$(PART_DIR)/logs/6_3_opens.log,$(PART_ENV) $(PART_OPENROAD_PY) flow/wire_opens.py --all $@ \

@@ -1,5 +1,5 @@
 .PHONY: checks-all check-scan-part check-scan-top check-xreset-part check-xreset-top check-flat-timing \
-  check-clock-tree check-tm2 check-clock-rule check-derates check-ir-share check-antenna check-spares check-force
+  check-clock-tree check-tm2 check-clock-rule check-derates check-ir-share check-antenna check-spares check-ties check-force
 
 CHECK_PYTHON ?= python3 -B
 CHECK_KLAYOUT_PYTHON ?= $(PYTHON_EXE)
@@ -184,6 +184,13 @@ check-spares:
 	  timeout $(CHECK_TIMEOUT) $(CHECK_OPENROAD) -python -exit \
 	  checks/spares.py --odb $(CHECK_TOP_ODB) --clocks '$(CHECK_TOP_CLOCKS)' --reach 200 && exit $$first)
 
+# 11 shared tie cells at both levels: fanout, reach, and no tie net leaving its level
+check-ties:
+	$(call check_run,check-ties,timeout $(CHECK_TIMEOUT) $(CHECK_OPENROAD) -python -exit \
+	  flow/ties.py check --odb $(CHECK_PART_ODB); first=$$?; \
+	  timeout $(CHECK_TIMEOUT) $(CHECK_OPENROAD) -python -exit \
+	  flow/ties.py check --partition fex_part --odb $(CHECK_TOP_ODB) && exit $$first)
+
 checks-all: check-scan-part check-scan-top check-xreset-part check-xreset-top check-flat-timing \
   check-clock-tree check-tm2 check-clock-rule check-derates check-ir-share check-antenna check-em-grid \
-  check-exceptions check-spares
+  check-exceptions check-spares check-ties

@@ -29,7 +29,8 @@ step runs on the routed database, after the last routing of the stage before it:
    tree nets held.
 
 The spares step then routes the spare islands' tie nets alone on Metal1 and Metal2, every other net
-held as in 1, so that a metal-only ECO can cut any tie of a spare input on those two layers.
+held as in 1, so that a metal-only ECO can cut any tie of a spare input on those two layers, and the
+other nets give way to them as in 2, in a session of its own.
 
 Each pass runs in a session of its own, since the router keeps the design it read between calls.
 Pin access points stored by earlier routing are cleared before each pass, since the router stops
@@ -49,12 +50,13 @@ from openroad import Design, Tech
 TRUNK_LAYERS = ("Metal4", "Metal5")
 
 parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
-parser.add_argument("--step", choices=("first", "second", "third", "stuck", "stuck_net", "fourth", "spares"),
+parser.add_argument("--step", choices=("first", "second", "third", "stuck", "stuck_net", "fourth", "spares",
+                                       "spares_give_way"),
                     required=True,
                     help="first: the tree nets routed again alone; second: the other nets give way; third: the "
                          "tree nets' own markers; stuck: wide wires ended at their vias at markers among tree nets; fourth: the "
                          "other nets give way again, and antennas; spares: the spare islands' tie nets routed again "
-                         "alone on their own layers")
+                         "alone on their own layers; spares_give_way: the other nets give way to them")
 parser.add_argument("--odb", required=True, help="routed database")
 parser.add_argument("--out", required=True, help="database to write")
 parser.add_argument("--def-out", help="DEF to write as well")
@@ -78,6 +80,9 @@ parser.add_argument("--access", type=float, default=3.0,
 parser.add_argument("--stuck-net", help="for --step stuck_net: the net to route again")
 parser.add_argument("--spare-prefix", default="spare", help="name prefix of the spare islands' cells and nets")
 parser.add_argument("--spare-layers", default="Metal1-Metal2", help="routing layers of the spare islands' tie nets")
+parser.add_argument("--spare-markers", choices=("revert", "keep"), default="revert",
+                    help="an island with a tie net in a marker of the spares pass takes its earlier wires back, or "
+                         "keeps the new ones for spares_give_way")
 parser.add_argument("--spare-iterations", type=int, default=20,
                     help="router iterations of the spares pass; a marker against a held net cannot clear, and the "
                          "router would otherwise run all 64 on it")
@@ -524,8 +529,9 @@ def end_at_vias(net, places):
 def route_spares():
     """The spare islands' tie nets routed again alone on the spare layers (Metal1 and Metal2), every
     other net held, so that a metal-only ECO can cut them. Their guides are replaced by guides on
-    those layers over the island. An island whose nets the router leaves in a marker or off those
-    layers keeps its earlier wires, which the spare check then reports. Returns the report's lines."""
+    those layers over the island. An island whose nets the router leaves off those layers, or in a
+    marker unless the next step gives way to them, keeps its earlier wires, which the spare check then
+    reports. Returns the report's lines."""
     start = time.time()
     low, high = (tech.getDB().getTech().findLayer(name) for name in options.spare_layers.split("-"))
     if low is None or high is None:
@@ -586,8 +592,11 @@ def route_spares():
     # sends its island back to its earlier wires
     allowed_names = {layer.getName() for layer in allowed}
     bad = set()
+    marked = set()
     for nets, _, _ in marker_boxes(drc):
-        bad |= {name for name in nets if name in names}
+        marked |= {name for name in nets if name in names}
+    if options.spare_markers == "revert":
+        bad |= marked
     for net in ties:
         if net.getWire() is None:
             bad.add(net.getName())
@@ -614,7 +623,8 @@ def route_spares():
     lines += [f"spares_pass_markers {markers(drc)}", f"spares_pass_s {time.time() - start:.0f}",
               f"spares_islands_rerouted {len(set(island_of.values())) - len(reverted)}",
               f"spares_islands_kept_earlier {len(reverted)}" + "".join(f" {island}" for island in reverted),
-              f"spares_nets_failed {len(bad)}" + "".join(f" {name}" for name in sorted(bad))]
+              f"spares_nets_failed {len(bad)}" + "".join(f" {name}" for name in sorted(bad)),
+              f"spares_nets_in_markers {len(marked)}" + "".join(f" {name}" for name in sorted(marked))]
     lines += [f"spares_wire_after_um {name} {length:.1f}" for name, length in sorted(layer_lengths(ties).items())]
     return lines
 
@@ -762,6 +772,31 @@ elif options.step in ("second", "fourth"):
         report.write("\n".join(lines) + "\n")
 elif options.step == "spares":
     lines = route_spares()
+    design.writeDb(options.out)
+    if options.def_out:
+        tcl(f"write_def {options.def_out}")
+    with open(options.report, "a") as report:
+        report.write("\n".join(lines) + "\n")
+elif options.step == "spares_give_way":
+    # The other nets give way to the spare islands' tie nets, which a net held in the spares pass
+    # can cross at a pin that Metal1 and Metal2 alone reach, with the tie and tree nets held as in
+    # the second pass. What is left in a marker is reported, and the routing check finds it.
+    start = time.time()
+    ties = [net for net in block.getNets() if net.getName().startswith(options.spare_prefix)
+            and not net.isSpecial() and net.getWire() is not None]
+    if not ties:
+        sys.exit(f"clock reroute: no routed nets named {options.spare_prefix}*")
+    held = hold(ties) + hold(trees, widen_rule_spacing=True)
+    clear_access_points()
+    tcl(f"set_routing_layers -signal {options.signal_layers} -clock {options.clock_layers}")
+    drc = fresh(f"{report_base}_spares_give_way_drc.rpt")
+    tcl(f"detailed_route -output_drc {drc} -verbose 1")
+    release(held)
+    names = {net.getName() for net in ties}
+    marked = sorted({name for nets, _, _ in marker_boxes(drc) for name in nets if name in names})
+    lines = [f"spares_give_way_markers {markers(drc)}", f"spares_give_way_s {time.time() - start:.0f}",
+             f"spares_give_way_nets_in_markers {len(marked)}" + "".join(f" {name}" for name in marked),
+             f"spares_give_way_antenna_violations {int(tcl('check_antennas'))}"]
     design.writeDb(options.out)
     if options.def_out:
         tcl(f"write_def {options.def_out}")

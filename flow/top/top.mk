@@ -148,6 +148,8 @@ TOP_REPAIR = $(TOP_ENV) $(TOP_CTS_SETTINGS) RCX_RULES=$(RCX_RULES) MODE=func $(T
 TOP_REPAIR_SHIFT = $(TOP_ENV) $(TOP_CTS_SETTINGS) RCX_RULES=$(RCX_RULES) MODE=shift SDC=$(TOP_SHIFT_SDC) $(TOP_OPENROAD) flow/top/repair.tcl
 $(TOP_DIR)/5_cts.odb: $(TOP_DIR)/5_cts.md5
 	$(call run,$(TOP_DIR)/logs/5_1_tree.log,$(TOP_ENV) $(TOP_CTS_SETTINGS) $(TOP_OPENROAD) flow/top/cts.tcl)
+	$(call run,$(TOP_DIR)/logs/5_1_ties.log,$(TOP_OPENROAD_PY) flow/ties.py repair --partition $(TOP_PART_MASTER) \
+	  --odb $(TOP_DIR)/5_1_tree.odb --out $(TOP_DIR)/5_1_tree.odb --report $(TOP_DIR)/5_1_ties.rpt)
 	$(call run,$(TOP_DIR)/logs/5_2_slow.log,CORNER=slow STAGE_IN=5_1_tree STAGE_OUT=5_2_slow REPAIR='design setup hold' \
 	  PARASITICS=placement $(TOP_REPAIR))
 	$(call run,$(TOP_DIR)/logs/5_3_fast.log,CORNER=fast STAGE_IN=5_2_slow STAGE_OUT=5_3_fast REPAIR=hold \
@@ -161,7 +163,8 @@ $(TOP_DIR)/5_cts.odb: $(TOP_DIR)/5_cts.md5
 	$(call run,$(TOP_DIR)/logs/5_7_shift.log,CORNER=fast STAGE_IN=5_cts STAGE_OUT=5_cts REPAIR= PARASITICS=placement \
 	  $(TOP_REPAIR_SHIFT))
 $(eval $(call stamp,$(TOP_DIR)/5_cts.md5,$(TOP_DIR)/4_place.odb $(TOP_SDC) $(TOP_SHIFT_SDC) $(TOP_PART_LIBS) $(TOP_PART_LATENCY) \
-  flow/common.tcl flow/clock_rules.tcl flow/top/cts.tcl flow/top/clocks.tcl flow/top/repair.tcl,$(TOP_ENV) $(TOP_CTS_SETTINGS)))
+  flow/common.tcl flow/clock_rules.tcl flow/top/cts.tcl flow/top/clocks.tcl flow/top/repair.tcl flow/ties.py,$(TOP_ENV) \
+  $(TOP_CTS_SETTINGS)))
 
 # 6 boundary diodes and global route, which stops on overflow, then repair on its parasitics
 $(TOP_DIR)/6_1_grt.odb: $(TOP_DIR)/6_1_grt.md5
@@ -213,7 +216,9 @@ $(TOP_DIR)/final.odb: $(TOP_DIR)/8_eco.md5
 	$(call run,$(TOP_DIR)/logs/8_1_clock_fourth.log,$(TOP_OPENROAD_PY) flow/clock_reroute.py --step fourth \
 	  --odb $(TOP_DIR)/8_1_clock_stuck.odb --out $(TOP_DIR)/8_1_clock_fourth.odb $(TOP_CLOCK_REROUTE))
 	$(call run,$(TOP_DIR)/logs/8_1_spares.log,$(TOP_OPENROAD_PY) flow/clock_reroute.py --step spares \
-	  --odb $(TOP_DIR)/8_1_clock_fourth.odb --out $(TOP_DIR)/final.odb.tmp --def-out $(TOP_DIR)/final.def.tmp \
+	  --spare-markers keep --odb $(TOP_DIR)/8_1_clock_fourth.odb --out $(TOP_DIR)/8_1_spares.odb $(TOP_CLOCK_REROUTE))
+	$(call run,$(TOP_DIR)/logs/8_1_spares_give_way.log,$(TOP_OPENROAD_PY) flow/clock_reroute.py --step spares_give_way \
+	  --odb $(TOP_DIR)/8_1_spares.odb --out $(TOP_DIR)/final.odb.tmp --def-out $(TOP_DIR)/final.def.tmp \
 	  $(TOP_CLOCK_REROUTE))
 	@mv $(TOP_DIR)/final.def.tmp $(TOP_DIR)/final.def
 	@mv $(TOP_DIR)/final.odb.tmp $(TOP_DIR)/final.odb
