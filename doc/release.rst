@@ -46,3 +46,12 @@ Release 1.1 makes ``DROPS`` and ``MERGE_DROPS`` saturate (Interface, Fast comman
 A clean clone on 8 threads built the 1.0 levels from an empty build folder at commit 673e6b3 (57 minutes), then ran ``make signoff SIGNOFF_ARGS=--record`` at commit 66f4c41, which found the 1.0 stages up to date and ran the ECO stages, the sign-off runs of both releases of each level and the own checks on the 1.1 databases (41 minutes), and exited 0. All four runs gave SIGNOFF PASS and every own check passed. ``signoff run --release`` on the two release 1.1 configurations, with nothing pending, gave SIGNOFF PASS (31 and 32 checks). ``make handoff`` on the same build wrote every view above from the 1.1 databases, and ``make check-handoff`` read them back with PASS (``runs/eco_release_1_1.rst``). The release commit was then built in one step from a clean clone with an empty build folder on 8 threads: ``make signoff SIGNOFF_ARGS=--record`` exited 0 in 98 minutes with the same figures, and ``signoff run --release`` on both release 1.1 configurations gave SIGNOFF PASS.
 
 From release 2.0 the saturating counters and the top's crossing exceptions of 1.1 are in ``rtl/`` and ``flow/fex_top.func.sdc``, and both levels are built by the full flow, so the hand-off is written from the flow's final databases and the release 1.1 configurations are no longer run.
+
+Release 2.0
+-----------
+
+Release 2.0 is a full-layer derivative of release 1.1 with the same function, ports, memories, clocks, modes and targets. The saturating counters and the top's crossing exceptions of 1.1 are in ``rtl/`` and ``flow/fex_top.func.sdc``, and both levels are built from them by the full flow. Tie cells are shared, the top's scan-enable leaf buffers are smaller, spare-cell islands are placed at both levels, and each level's outline is derived from its new cell area (Specification, Release 2.0 area budget, Floorplan, and Tie cells and spare cells). The partition's outline shrinks from 1237 x 800 um to 1189.44 x 800 um, so its abstract, timing models and pin positions differ from release 1.1, and the top's outline shrinks from 2694 x 2540 um to 2598.88 x 2540 um with every pin east of the west column moving with it.
+
+The hand-off differs from 1.1 in its constraints. Each port budget is written with the reference register's late arrival under ``-max`` and its early arrival under ``-min``, and ``make check-handoff`` compares every port's slack under the hand-off constraints with the block's own. The abstract of the partition is compared with the one that the top was built with, not with release 1.0's, since the outline changed.
+
+Releases 1.0 (commit 717f194) and 1.1 (commit fb44ef1) stay buildable from their commits. A clean clone checked out at either commit builds and signs off that release with ``make signoff`` (1.1 also runs its ECO stages on the 1.0 databases of the same build folder) and writes its hand-off with ``make handoff``.

@@ -322,6 +322,19 @@ Clock trees
 
 A clock net is above the leaf level when it drives a clock-tree cell (buffer, inverter, clock gate, clock mux or delay cell) or a partition's clock pin. A leaf net drives only register and macro clock pins. No net mixes the two, so clock gates, muxes and the SRAMs' delayed clocks are fed from branches of their own, and a register that the tree builder leaves beside tree cells moves to a neighbouring leaf net. Every net above the leaf level is routed on Metal4 and Metal5 at double width and spacing, with only the pin-access via stacks off those layers (at most 3 um of wire in any segment and 3 um for each pin of the net in total). Tree cells are kept out of the TopMetal1 straps' via-stack columns, where no Metal2 or Metal4 track is free for a straight via stack. After the last detailed route of each level, these nets are routed again alone, with Metal4 and Metal5 as the only routing layers and every other net held in place, so that each of their pins is reached by a via stack; the other nets then give way to them, keeping the rule's spacing. Where the router narrows such a net towards a partition's clock pin, that wire is widened to the rule on the pin's centre line. Where two such nets meet on adjacent pins of one cell and their wide wires come too close there, each of them is routed again alone, with Metal2 to Metal5 and the other nets held at the rule's spacing, so that a hop within the access bound moves its via stack away from the other pin; the result with no marker and the least wire off Metal4 and Metal5 is kept. The rule's spacing holds from each full-width Metal4 and Metal5 wire of these nets to every shape of another net on the same layer, vias, special wiring and macro or partition pins and obstructions included (a wire that lands on a partition's clock pin overlaps that partition's obstruction there). Antenna diodes on clock nets count as neither kind of load.
 
+Tie cells and spare cells
+-------------------------
+
+Every flip-flop of the kit has a reset pin, so each register without reset has its ``RESET_B`` tied high, and the SRAMs' test and unused inputs are tied too. A tie cell drives at most 8 tied pins, the kit's fanout limit, and each of them lies within 40 um (Manhattan) of the tie cell's output. No tie net leaves its level, and a tie net holds the pins of at most one SRAM. At the floorplan the tied pins of one register are grouped in bit order, eight to a cell, and the SRAM pins by their place on the macro. After global placement they are grouped again by location, each tie cell fixed on a free site within 28 um of every flip-flop pin that it holds, which leaves 12 um for the clock-tree stage to move a flip-flop. Pins that the clock-tree stage still moves beyond 40 um are tied again after it. ``make check-ties`` holds the final databases to these rules.
+
+Spare cells stand in islands for a later metal-only ECO. An island holds two scan flip-flops with reset (``sg13g2_sdfrbpq_1``), two NAND2, two NOR2, one AOI21, one MUX2, two inverters, one ``sg13g2_buf_2`` and one XOR2, with three tie-low and one tie-high cell of its own, in three rows of 23 um (246.8 um2). Islands are placed at the floorplan on a lattice of 180 um pitch, snapped to free sites clear of macros, halos, pins and partitions, and further islands are added where a point of the rows is still farther than 180 um from one. Every standard cell then lies within 200 um (Manhattan) of an island, which leaves 20 um for cells that placement moves into a corner. Their placement is locked, and the spare gates, tie cells and tie nets are marked so that no repair touches them.
+
+Every spare input is tied, ``RESET_B`` high and the scan enable, scan data and data inputs low, so a spare flip-flop neither resets nor shifts and is in no scan chain. Its outputs are open. Its clock pin is connected to ``core_clk`` and gets a leaf of the clock tree like any other register. A tied clock pin would leave an unclocked register, which sign-off's timing setup check does not accept, and an ECO can only use a flip-flop that already sits on a balanced clock. An ECO in the link domain moves the clock pin to a nearby ``link_clk`` leaf net.
+
+The islands' tie nets are routed on Metal1 and Metal2 only, so that an ECO can cut a tie on those layers. After the last detailed route of each level they are routed again alone with those two layers and every other net held, and the other nets then give way to them. ``make check-spares`` reads each final database and fails on a missing cell kind, an untied input, a driven output, a spare flip-flop in a chain or off the clock, a tie wire off Metal1 and Metal2, or a standard cell farther than 200 um from an island.
+
+A metal-only ECO on these spares may change Metal1 to Metal5 and Via1 to Via4. The base layers (wells, active, poly, implants and contacts) and the supply layers TopMetal1 and TopMetal2, with their vias, stay as they are, as do the cells' placement and the partitions' pins and abstract.
+
 Power
 -----
 

@@ -289,14 +289,17 @@ proc keep_clock_guides_at_pins {ports {reach 1.5}} {
 # Detailed route with the clock guides trimmed to the pins. A guide set that the router cannot
 # split into its gcells stops it before it routes anything ("genGuides_split split_indices is empty
 # on Metal4", DRT-0229, seen once at the top where a Metal4 guide was joined to the rest only by
-# Metal3 guides that the trimming took). On that error the trimmed guides give way to the global
-# router's own and the route runs again; the clock-rule check then counts what that costs.
+# Metal3 guides that the trimming took), or stops it with a guide apart from the net's pins ("Guide is
+# not connected to design", DRT-0218, seen once on the top's clock hub net in release 2.0). On either
+# error the trimmed guides give way to the global router's own and the route runs again; the
+# clock-rule check then counts what that costs.
 proc route_with_clock_guides {ports args} {
   keep_clock_guides_at_pins $ports
   if {![catch {detailed_route {*}$args} message]} {
     return 0
   }
-  if {![string match *DRT-0229* $message] && ![string match {*split_indices is empty*} $message]} {
+  if {![string match *DRT-0229* $message] && ![string match *DRT-0218* $message] &&
+      ![string match {*split_indices is empty*} $message]} {
     error $message
   }
   puts "clock guides: the router stopped on the trimmed guides ($message); their own guides restored"
