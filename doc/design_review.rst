@@ -177,3 +177,13 @@ The plan was reviewed before design work against the requirements, by working co
      - minor
      - The top names the partition's views and stream by a relative path that no rule builds, and the stamp recipes run under ``make -n``, so a dry run compares content and prints only what must be rebuilt.
      - Two clones of one commit sharing a build folder: ``make -n`` in the second printed no stage, and ``make`` ran none.
+   * - H4
+     - No breakdown of either level's area existed. The 1.1 partition held 3,277 tie cells, one for each tied pin (23,783 um2, 6.7 % of its cell area), and the top 2,890, because every flip-flop of the kit has a reset pin. The block had no spare cells for a metal-only ECO.
+     - serious
+     - The breakdown by unit and cell class (``flow/area_breakdown.py``), an area budget in the specification before the change, shared tie cells, smaller scan-enable leaf buffers at the top, spare-cell islands at both levels, and outlines derived from the new cell area.
+     - ``runs/area_breakdown_1_1.rst`` and ``runs/release_2_0.rst``; the ``cell_area_um2`` and ``die_area_um2`` goals of both sign-off configurations; ``make check-spares`` and ``make check-ties`` in ``make signoff``, each seen to fail on the release 1.1 databases.
+   * - H5
+     - The partition's mutant draw was at the bar (26 of 30), with one survivor in the saturating logic that no bench of the mutants check can reach.
+     - minor
+     - Every survivor of the 2.0 draw is listed in the README with the test that catches it or the reason that no port-level test can. The partition port test (``tests/partition``) catches two survivors, and runs as an extra bench of the partition's configuration, which does not count at a release.
+     - The ``mutants`` check of both 2.0 sign-off runs; ``tests/partition`` in ``make ci``, and two faults of the partition's configuration planted for those survivors.

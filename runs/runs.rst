@@ -407,4 +407,35 @@ Each row is one run of a level's flow or of its sign-off, on 4 threads. Setup WN
      - 355,946, 372,367
      - ``eco_release_1_1.rst``
 
+   * - release 2.0, first clean clone: ``make THREADS=8 signoff SIGNOFF_ARGS=--record``
+     - 57c733d
+     - stopped in the top's final stage, superseded by the tie repair after the tree and the spare give-way pass
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``release_2_0.rst``
+   * - release 2.0, second clean clone
+     - 6f29032
+     - stopped in the top's detailed route on DRT-0218 (the hub net's trimmed clock guides)
+     -
+     -
+     -
+     -
+     -
+     - 336,573 (partition)
+     - ``release_2_0.rst``
+   * - release 2.0 run: clean clone, empty build folder, ``make THREADS=8 signoff SIGNOFF_ARGS=--record`` (both GDS in 75 minutes)
+     - 3a5dbad
+     - ``fex_part`` SIGNOFF PASS (29 checks); ``fex_top`` SIGNOFF FAIL on antenna, electrical, routing and lvs (pending)
+     - +0.499, +0.949
+     - 0, 0
+     - +0.057, +0.032
+     - 0
+     - 0, 1 short and 4 spacing markers
+     - 336,573, 362,183
+     - ``release_2_0.rst``, ``signoff.csv``
+
 ``signoff.csv`` holds the figures of the last recorded sign-off run of each level.

@@ -2,18 +2,18 @@ name,figure,value
 fex_part,bench_cycles,12600
 fex_part,bench_hits_lost,0
 fex_part,bench_occupancy_pct,3.57
-fex_part,cell_area_um2,355495
-fex_part,core_area_um2,982746
-fex_part,die_area_um2,989600
+fex_part,cell_area_um2,336573
+fex_part,core_area_um2,944845
+fex_part,die_area_um2,951552
 fex_part,excepted_endpoints,0
 fex_part,exceptions,2
-fex_part,hold_slack_ns,0.051075
+fex_part,hold_slack_ns,0.057232
 fex_part,period_ns,8.333
-fex_part,power_mw,17.5567
-fex_part,setup_slack_ns,0.479887
-fex_part,synth_cells,13538
+fex_part,power_mw,17.5266
+fex_part,setup_slack_ns,0.499188
+fex_part,synth_cells,13707
 fex_part,timed_endpoints,13424
-fex_part,wire_length_um,798206
+fex_part,wire_length_um,763519
 fex_part_eco,bench_cycles,12600
 fex_part_eco,bench_hits_lost,0
 fex_part_eco,bench_occupancy_pct,3.57
