@@ -795,8 +795,34 @@ elif options.step == "spares_give_way":
     names = {net.getName() for net in ties}
     marked = sorted({name for nets, _, _ in marker_boxes(drc) for name in nets if name in names})
     lines = [f"spares_give_way_markers {markers(drc)}", f"spares_give_way_s {time.time() - start:.0f}",
-             f"spares_give_way_nets_in_markers {len(marked)}" + "".join(f" {name}" for name in marked),
-             f"spares_give_way_antenna_violations {int(tcl('check_antennas'))}"]
+             f"spares_give_way_nets_in_markers {len(marked)}" + "".join(f" {name}" for name in marked)]
+
+    # antennas on the nets that gave way, as in the fourth pass, the tie nets held too
+    antennas = int(tcl("check_antennas"))
+    lines.append(f"spares_give_way_antenna_violations_before {antennas}")
+    rounds = 0
+    antenna_drc = fresh(f"{report_base}_spares_antenna_drc.rpt")
+    while antennas and rounds < options.antenna_rounds:
+        rounds += 1
+        held = hold(ties) + hold(trees, widen_rule_spacing=True)
+        clear_access_points()
+        tcl("remove_fillers")
+        locked = [inst for inst in block.getInsts() if inst.getPlacementStatus() == "PLACED"]
+        for inst in locked:
+            inst.setPlacementStatus("LOCKED")
+        tcl(f"repair_antennas {options.diode} -iterations {options.antenna_iterations} -ratio_margin 30")
+        if options.legalize:
+            tcl("detailed_placement")
+        for inst in locked:
+            inst.setPlacementStatus("PLACED")
+        tcl(f"filler_placement {{{options.fillers}}}")
+        tcl("global_connect")
+        tcl(f"detailed_route -output_drc {antenna_drc} -verbose 1")
+        release(held)
+        antennas = int(tcl("check_antennas"))
+    lines += [f"spares_antenna_rounds {rounds}", f"spares_antenna_violations {antennas}"]
+    if rounds:
+        lines.append(f"spares_antenna_round_markers {markers(antenna_drc)}")
     design.writeDb(options.out)
     if options.def_out:
         tcl(f"write_def {options.def_out}")

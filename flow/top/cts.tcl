@@ -354,11 +354,17 @@ foreach {name flops} [list column $column_flops band $band_flops] {
 }
 
 # Spare flops in the channels and strips, each channel's on a branch and tree of its own, since the
-# column and band trees would otherwise stretch across the partitions to reach them
+# column and band trees would otherwise stretch across the partitions to reach them. The branches
+# hang on one buffer at the hub: on the hub net itself their wires broke the Metal4 antenna ratio of
+# a partition branch's delay buffer, which the diodes of the last routing step did not mend.
 set spare_flops [dict create]
+if {[dict size $channel_flops]} {
+  set spare_net [clock_net clk_spare]
+  clock_buffer clkbuf_spare $trunk_cell $hub $hub_net $spare_net
+}
 dict for {channel flops} $channel_flops {
   set corners [clear_path $hub [sink_centre $flops]]
-  lappend tree_nets [lay_branch spare_$channel $hub_net $corners [branch_count $corners] $flops]
+  lappend tree_nets [lay_branch spare_$channel $spare_net $corners [branch_count $corners] $flops]
   dict set spare_flops spare_$channel $flops
 }
 
