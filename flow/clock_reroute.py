@@ -530,7 +530,7 @@ def route_spares():
     """The spare islands' tie nets routed again alone on the spare layers (Metal1 and Metal2), every
     other net held, so that a metal-only ECO can cut them. Their guides are replaced by guides on
     those layers over the island. An island whose nets the router leaves off those layers, or in a
-    marker unless the next step gives way to them, keeps its earlier wires, which the spare check then
+    marker that the next step cannot clear, keeps its earlier wires, which the spare check then
     reports. Returns the report's lines."""
     start = time.time()
     low, high = (tech.getDB().getTech().findLayer(name) for name in options.spare_layers.split("-"))
@@ -591,12 +591,19 @@ def route_spares():
     # islands judged whole: a net without wire, with wire off the allowed layers or in a marker
     # sends its island back to its earlier wires
     allowed_names = {layer.getName() for layer in allowed}
+    # A marker can be left to the next step only where every other net in it is a signal net that
+    # gives way there. One with a supply net, a tree net above the leaf level, another tie net or
+    # an obstruction would stay, since those are all held in that step too.
     bad = set()
     marked = set()
     for nets, _, _ in marker_boxes(drc):
-        marked |= {name for name in nets if name in names}
-    if options.spare_markers == "revert":
-        bad |= marked
+        tied = {name for name in nets if name in names}
+        others = [block.findNet(name) for name in nets - tied]
+        movable = bool(others) and all(net is not None and not net.isSpecial() and net.getName() not in tree_names
+                                       for net in others)
+        marked |= tied
+        if options.spare_markers == "revert" or not movable:
+            bad |= tied
     for net in ties:
         if net.getWire() is None:
             bad.add(net.getName())

@@ -317,6 +317,7 @@ for {set i 1} {$i <= $count} {incr i} {
   set output [clock_net [expr {$i == $count ? "clk_hub" : "clk_trunk_$i"}]]
   clock_buffer clkbuf_trunk_$i [expr {$i == $count ? $tap_cell : $trunk_cell}] \
     [lindex [path_points $corners $count] [expr {$i - 1}]] $input $output
+  set trunk_net $input
   set input $output
 }
 set hub_net $input
@@ -355,12 +356,13 @@ foreach {name flops} [list column $column_flops band $band_flops] {
 
 # Spare flops in the channels and strips, each channel's on a branch and tree of its own, since the
 # column and band trees would otherwise stretch across the partitions to reach them. The branches
-# hang on one buffer at the hub: on the hub net itself their wires broke the Metal4 antenna ratio of
-# a partition branch's delay buffer, which the diodes of the last routing step did not mend.
+# hang on one buffer at the hub, fed from the trunk net ahead of the hub's tap: the hub net already
+# drives the kit's fanout of 8, and with the branches on it their wires also broke the Metal4
+# antenna ratio of a partition branch's delay buffer.
 set spare_flops [dict create]
 if {[dict size $channel_flops]} {
   set spare_net [clock_net clk_spare]
-  clock_buffer clkbuf_spare $trunk_cell $hub $hub_net $spare_net
+  clock_buffer clkbuf_spare $trunk_cell $hub $trunk_net $spare_net
 }
 dict for {channel flops} $channel_flops {
   set corners [clear_path $hub [sink_centre $flops]]
