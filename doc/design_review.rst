@@ -55,7 +55,7 @@ The plan was reviewed before design work against the requirements, by working co
    * - R9
      - A partition's queue is in lane and phase order within a bunch, so an order on bunch and fine time fails about every 1.3 us.
      - minor
-     - The order is non-decreasing (orbit, bunch). Records of one bunch may leave in any order.
+     - The order is non-decreasing (orbit, bunch). Records with equal stamps leave lower partition first, and from one partition in detection order.
      - The bench's checker uses that order; ``pulses`` and ``order`` hold two hits in one bunch.
    * - R10
      - The 2P macro's input hold is 0.85 ns only at the sharpest slews; the table gives 1.06 ns at 0.35 ns clock slew and 1.38 ns at 0.6 ns.

@@ -137,7 +137,7 @@ If ``fast_bcr`` is sampled high at edge t, the samples sampled at edge t+1 belon
 
 While any lane runs, ``fast_bcr`` must come only in a cycle at which the phase would return to 0 anyway, so that it never moves the channel rotation. A ``fast_bcr`` that moves the phase while a lane runs leaves each channel's state with another channel until the lanes are restarted.
 
-After a core reset the counters start at orbit 0, bunch 0 and phase 0 at an unspecified cycle of the reset's release. The channel assignment of samples is defined only from the first ``fast_bcr`` after the reset, and the system must send one before it starts a run.
+After a core reset the counters start at orbit 0, bunch 0 and phase 0 at an unspecified cycle of the reset's release. The channel assignment of samples is defined only from the first ``fast_bcr`` after the reset, and the system must send one before it starts a run. A ``fast_bcr`` sampled in the first 4 core cycles after the release of ``core_rst_n`` may be ignored.
 
 Fast commands
 -------------
@@ -221,13 +221,13 @@ Words are sent in frames:
    * - record, second word
      - ``record[31:0]``
    * - trailer
-     - ``{8'h3C, 3'b000, count[4:0], crc[15:0]}``; ``count`` is the number of records in the frame, 0 to 16
+     - ``{8'hFC, 3'b000, count[4:0], crc[15:0]}``; ``count`` is the number of records in the frame, 0 to 16
 
-A frame holds 0 to 16 records. The CRC is CRC-16 with polynomial 0x1021, initial value 0xFFFF, no reflection and no final XOR, computed over the header and every record word of the frame in order, each word taken most significant bit first. The trailer is not included.
+A frame holds 0 to 16 records. The CRC is CRC-16 with polynomial 0x1021, initial value 0xFFFF, no reflection and no final XOR, computed over the header and every record word of the frame in order, each word taken most significant bit first. The trailer is not included. No record word begins with the byte 8'hFC, because its top five bits would be channel 31, so a word after a complete record is a trailer exactly when it begins with that byte.
 
-A frame is opened (its header sent) when a record is available. A record whose first word has been taken is always completed before a trailer. It is closed (its trailer sent) after its 16th record; or when no further record has become available for 32 consecutive link cycles after the last record word was taken; or when the output FIFO is flushed by a core reset. A frame with no record is sent only in the last case, if the flush comes between the header and the first record. Between frames, and inside a frame while no record is available, ``link_valid`` is low.
+A frame is opened (its header sent) when a record is available. A record whose first word has been taken is always completed before a trailer. It is closed (its trailer sent) after its 16th record; or, when no further record has become available, at the 32nd link edge after the one that took its last record word, which launches the trailer; or when the output FIFO is flushed by a core reset, even where the link stalls until the flush exchange has ended. A frame with no record is sent only in the last case, if the flush comes between the header and the first record. When a record is available as the trailer is taken, the next frame's header is presented in the next link cycle, so a full frame takes 34 link cycles. While no record is available, between frames or inside a frame, ``link_valid`` is low.
 
-Records leave the link in non-decreasing order of (orbit, bunch), where orbits are compared modulo 16 over a window of 8 orbits. Records of one bunch crossing may leave in any order. A record is dropped, and counted in ``MERGE_DROPS``, when it reaches the head of a merge input more than 7 orbits behind the current orbit (``(orbit_now - orbit) mod 16 >= 8``). Only a link stall of over seven orbits (624 us) leaves such a record.
+Between core resets, records leave the link in the time order of their detection samples, so that their stamps never decrease when the orbit is counted without wrapping. Records with equal stamps leave lower partition first, and from one partition in detection order. A record is dropped, and counted in ``MERGE_DROPS``, when it reaches the head of a merge input more than 7 orbits behind the current orbit (``(orbit_now - orbit) mod 16 >= 8``). A record is dropped so only where the orbit counter advances eight times while it waits; with ``fast_bcr`` once an orbit, only a link stall of over seven orbits (624 us) does that.
 
 Throughput: the link carries one word a link cycle, 40 M records/s without framing and 37.6 M records/s in frames of 16. At the stated average occupancy of 3.5 % on every channel (33.6 M records/s) no hit is lost. A hit is lost only where a partition's derandomizer (512 records) is full, and each such hit is counted in that partition's ``DROPS``.
 
@@ -236,7 +236,7 @@ AXI4-Lite register port
 
 The slave serves one transaction at a time. It raises ``axi_awready`` and ``axi_wready`` together, in the same cycle, once both ``axi_awvalid`` and ``axi_wvalid`` are high. If a write (both valids) and a read are presented in the same cycle while the slave is idle, the write is served first. The response follows in a later cycle and is held until taken.
 
-Errors are decided in this order: a misaligned address or a ``wstrb`` other than 4'hF gives SLVERR, an address that decodes to nothing gives DECERR, and any other access during a core reset gives SLVERR. During a core reset the top decodes only its own offsets and the partitions' ranges, so an unmapped top offset or an address outside every range still answers DECERR, while an unmapped offset inside a partition's range answers SLVERR, because the partition that would decode it is in reset. A write is answered with SLVERR and has no effect when ``axi_wstrb`` is not 4'hF or the address is not a multiple of 4; a read is answered with SLVERR and read data 0 when the address is not a multiple of 4. An address that decodes to nothing is answered with DECERR. Reads of write-only bits return 0. Writes to read-only registers are answered with OKAY and have no effect.
+Errors are decided in this order: a misaligned address or a ``wstrb`` other than 4'hF gives SLVERR, an address that decodes to nothing gives DECERR, and any other access during a core reset gives SLVERR. During a core reset the top decodes only its own offsets and the partitions' ranges, so an unmapped top offset or an address outside every range still answers DECERR, while an unmapped offset inside a partition's range answers SLVERR, because the partition that would decode it is in reset. A write is answered with SLVERR and has no effect when ``axi_wstrb`` is not 4'hF or the address is not a multiple of 4; a read is answered with SLVERR when the address is not a multiple of 4. A read answered with SLVERR or DECERR returns read data 0. An address that decodes to nothing is answered with DECERR. Reads of write-only bits return 0. Writes to read-only registers are answered with OKAY and have no effect.
 
 Address map
 ~~~~~~~~~~~
@@ -350,7 +350,7 @@ Other offsets answer DECERR. Unused register bits read 0 and ignore writes. Temp
 
 A template word can be read or written only while its lane's run bit is clear. Otherwise the access is answered with SLVERR and has no effect. The template memories are not cleared by any reset, and their content is undefined after power-up.
 
-A run bit takes effect with the sample taken at the edge that writes ``CTRL``, one cycle before the first response beat. Setting a run bit (0 to 1) starts the lane afresh: each of its channels takes its baseline from its first sample and holds no pulse, history or tail. Clearing it stops the lane, which then produces no hits. Hits already detected before the write response are still delivered. A change of ``THRESH`` or ``BLSHIFT`` takes effect for every sample processed from 8 core cycles after the write response; a sample processed in those 8 cycles can use either value.
+A run bit takes effect with the sample sampled at the edge that writes ``CTRL``, two edges before the edge that samples the first response beat. Setting a run bit (0 to 1) starts the lane afresh: each of its channels takes its baseline from its first sample and holds no pulse, history or tail. Clearing it stops the lane, which then produces no hits. Hits already detected before the write response are still delivered. A change of ``THRESH`` or ``BLSHIFT`` takes effect for every sample sampled from 8 core cycles after the write response on; a sample sampled between the write's request and then can use either value.
 
 A register read returns the value at some cycle between the request and the response. Where a counter counts in the cycle of a read, either the old or the new count is returned.
 
@@ -393,8 +393,8 @@ Each reset is asserted asynchronously and released through a synchronizer on its
      - effect on the other domains
    * - ``core_rst_n``
      - 1 us (120 ``core_clk`` cycles)
-     - lanes stopped (run bits 0), counters, derandomizers, merge and FIFO write side cleared; every register access is answered SLVERR with no effect; ``ctl_phase`` and ``ctl_clk`` keep running
-     - the output FIFO is flushed: the framer stops reading, closes an open frame with its trailer, and sends nothing more until records arrive after the reset. An AXI access to a register in flight at the assertion is answered SLVERR; a template write in flight may or may not take effect
+     - lanes stopped (run bits 0), counters, derandomizers, merge and FIFO write side cleared; every register access is answered SLVERR with no effect; ``ctl_phase`` and ``ctl_clk`` keep running. An access accepted in the first 4 core cycles after the release of ``core_rst_n`` may also be answered SLVERR, with no effect
+     - the output FIFO is flushed: the framer stops reading, closes an open frame with its trailer within 16 link cycles of the assertion, not counting cycles in which a presented word waits for ``link_ready``, and sends nothing more until records arrive after the reset. An AXI access to a register in flight at the assertion is answered SLVERR, except that one whose response is launched within 6 core cycles of the assertion may be answered as without the reset, since it was carried out before it. A template write in flight may or may not take effect
    * - ``ctl_rst_n``
      - 1 us (60 ``ctl_clk`` cycles)
      - ``axi_awready``, ``axi_wready``, ``axi_arready``, ``axi_bvalid`` and ``axi_rvalid`` low

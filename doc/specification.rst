@@ -256,7 +256,7 @@ Each reset must be held for its minimum length, which covers its synchronizers, 
 
 The counts take every two-flop synchronizer as exactly two edges of its clock, as simulation does. After a core reset, edge 4 moves the write side from cleared to ready (two edges for the synchronizer, one for ``core_active`` and one for the phase). The read side sees ready and enters run within three link edges (37.5 ns), and the write side sees run two core edges later and drops its full flag at the next, which is edge 11 at the latest. After a link reset, edge 4 moves the read side into run (two edges for the synchronizer, then cleared to ready and ready to run, since the write side already waits in ready). Eight core edges follow, for the phase synchronizer, the full flag, the merge's two registers, the write, the pointer and its Gray copy, and they span 4 or 5 link edges. Seven link edges then carry the pointer to the framer (synchronizer, pointer copy, read, capture, hold and header), which gives edge 15 or 16. In silicon a synchronizer can take one more edge of its clock, which adds up to 4 core edges to the first count and up to 3 link edges to the second.
 
-The merge gives equal stamps to the lower port first. Any number of stale heads can be dropped in one cycle and are counted one cycle later. The delayed stamp is held at zero for the first 40 cycles after a core reset.
+Records with equal stamps leave lower partition first, and from one partition in detection order. Any number of stale heads can be dropped in one cycle and are counted one cycle later. The delayed stamp is held at zero for the first 40 cycles after a core reset.
 
 In ``shift`` mode ``test_mode`` selects ``core_clk`` for the control and link domains, opens the control clock gate, and bypasses the reset synchronizers, so every chain shifts on one clock. Clock gates take ``scan_en`` on their test enable. Each partition has four chains, stitched inside the partition and brought to top ports directly, and the top has four of its own.
 

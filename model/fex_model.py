@@ -23,7 +23,7 @@ CASE_LINES = 6144
 CASE_ORBIT = 1
 
 HEADER_SYNC = 0xA5C3
-TRAILER_SYNC = 0x3C
+TRAILER_SYNC = 0xFC
 FRAME_RECORDS = 16
 SEQUENCE_MODULUS = 4096
 CRC_POLY = 0x1021
@@ -410,12 +410,17 @@ class Frame(NamedTuple):
     position: int
 
 
+def is_trailer(word):
+    """A trailer's marker byte 8'hFC and the three zero bits after it. Its top five bits are no
+    channel of the link (0 to 23), so no record word can carry them."""
+    return (word >> 21) == (TRAILER_SYNC << 3)
+
+
 def parse_frames(words, first_sequence=0):
     """Split link words into frames, return (frames, errors).
 
-    A trailer can look like the first word of a record (channel 7, orbit 8 or 9),
-    so a word is taken as the trailer only where its count matches and either its
-    CRC matches or the frame cannot go on.
+    A frame ends at the first word after a complete record (or the header) that carries the
+    trailer's marker; its count and CRC are then checked against the frame.
     """
     frames, errors = [], []
     expected_sequence = first_sequence
@@ -443,10 +448,10 @@ def parse_frames(words, first_sequence=0):
                 errors.append(f"word {start}: frame {sequence} has no trailer")
                 break
             word = words[position]
-            count_matches = (word >> 21) == (TRAILER_SYNC << 3) and ((word >> 16) & 0x1F) == len(records)
-            last = (position + 1 >= len(words) or is_header(words[position + 1])
-                    or len(records) == FRAME_RECORDS)
-            if count_matches and ((word & 0xFFFF) == crc or last):
+            if is_trailer(word):
+                if ((word >> 16) & 0x1F) != len(records):
+                    errors.append(f"word {position}: frame {sequence} trailer count {(word >> 16) & 0x1F}, "
+                                  f"{len(records)} records")
                 if (word & 0xFFFF) != crc:
                     errors.append(f"word {position}: frame {sequence} CRC {word & 0xFFFF:04x}, computed {crc:04x}")
                 position += 1
@@ -454,9 +459,8 @@ def parse_frames(words, first_sequence=0):
             if len(records) == FRAME_RECORDS:
                 errors.append(f"word {position}: {word:08x} where the trailer of a full frame was expected")
                 break
-            if last:
+            if is_header(word) or position + 1 >= len(words):
                 errors.append(f"word {position}: {word:08x} where a trailer was expected")
-                position += 1
                 break
             record = (word << 32) | words[position + 1]
             crc = crc16_update(crc16_update(crc, word), words[position + 1])

@@ -183,9 +183,11 @@ def random_records(count, seed):
 
 def test_frames_round_trip():
     records = random_records(37, 1)
-    # first word equal to a trailer of a frame holding one record
+    # channel 7, orbit 8, bunch 32: a first word of the form {8'h3C, 3'b000, count 1}, which is
+    # a record's and never a trailer's, and the highest channel
     records[1] = fex.Record(7, 8, 32, 0, 0, 100, 0).pack()
-    assert (records[1] >> 48) == (fex.trailer_word(1, 0) >> 16)
+    assert (records[1] >> 48) == (0x3C << 8) | 1 and not fex.is_trailer(records[1] >> 32)
+    records[2] = fex.Record(fex.CHANNELS - 1, 15, 3563, 63, 65535, 4095, 1).pack()
     words = fex.build_frames(records, sequence=4094)
     frames, errors = fex.parse_frames(words, first_sequence=4094)
     assert errors == []
@@ -196,6 +198,16 @@ def test_frames_round_trip():
     empty = [fex.header_word(0), fex.trailer_word(0, fex.crc16([fex.header_word(0)]))]
     frames, errors = fex.parse_frames(empty)
     assert errors == [] and frames[0].records == []
+
+
+def test_no_record_word_is_a_trailer():
+    # the trailer's marker needs channel bits 11111, and the link's channels end at 23 (10111)
+    for channel in range(fex.CHANNELS):
+        for orbit in range(fex.ORBITS):
+            for bunch in (0, 1, 543, 544, 2047, 2048, fex.BUNCHES - 1):
+                first = fex.Record(channel, orbit, bunch, 63, 65535, 4095, 1).pack() >> 32
+                assert not fex.is_trailer(first)
+    assert fex.is_trailer(fex.trailer_word(16, 0x1234))
 
 
 def test_frames_reject_bad_streams():

@@ -11,7 +11,7 @@ module fex_framer (
 );
 
   localparam logic [15:0] SYNC = 16'hA5C3;
-  localparam logic [7:0] TRAILER_MARK = 8'h3C;
+  localparam logic [7:0] TRAILER_MARK = 8'hFC;
   localparam logic [15:0] CRC_INIT = 16'hFFFF;
   localparam logic [15:0] CRC_POLY = 16'h1021;
   localparam logic [4:0] MAX_RECORDS = 5'd16;
@@ -31,12 +31,15 @@ module fex_framer (
   logic        open_frame;
   logic        close;
   logic        start_record;
+  logic        flush_seen;
+  logic        in_frame;
   logic [31:0] second_word;
   logic [4:0]  count;
   logic [4:0]  idle;
   logic [11:0] sequence_number;
   logic [15:0] crc;
   logic [31:0] header;
+  logic [31:0] next_header;
   logic [31:0] trailer;
 
   // CRC-16, 32 bits a cycle, most significant bit first
@@ -54,6 +57,7 @@ module fex_framer (
   endfunction
 
   assign header = {SYNC, 4'h0, sequence_number};
+  assign next_header = {SYNC, 4'h0, sequence_number + 12'd1};
   assign trailer = {TRAILER_MARK, 3'b000, count, crc};
 
   // the output register takes a new word when it is empty or its word is taken
@@ -61,9 +65,22 @@ module fex_framer (
 
   // after a header or a complete record, or while waiting inside a frame
   assign open_frame = (state != IDLE) && (state != FIRST) && (state != TRAILER);
-  assign close = flush || (count == MAX_RECORDS) || (!rec_valid && (state == GAP) && (idle == LAST_IDLE));
+  assign close = flush || flush_seen || (count == MAX_RECORDS) || (!rec_valid && (state == GAP) && (idle == LAST_IDLE));
   assign start_record = advance && open_frame && !close && rec_valid;
   assign rec_take = start_record;
+
+  // A flush seen while a frame is open is kept until that frame's trailer is loaded, since the
+  // flush exchange can end while the link stalls, before a word can advance.
+  assign in_frame = (state != IDLE) && (state != TRAILER);
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      flush_seen <= 1'b0;
+    end else if (advance && open_frame && close) begin
+      flush_seen <= 1'b0;
+    end else if (flush && in_frame) begin
+      flush_seen <= 1'b1;
+    end
+  end
 
   // the link reset is taken at the clock edge, because rec_take feeds the FIFO's read side,
   // which keeps running through that reset and must never see rec_take change in mid-cycle
@@ -94,9 +111,17 @@ module fex_framer (
           crc <= crc_word(crc, second_word);
         end
         TRAILER: begin
-          state <= IDLE;
-          link_valid <= 1'b0;
+          // the trailer is taken: the next frame's header follows at once when a record waits
           sequence_number <= sequence_number + 12'd1;
+          if (rec_valid && !flush) begin
+            state <= HEADER;
+            link_data <= next_header;
+            crc <= crc_word(CRC_INIT, next_header);
+            count <= 5'd0;
+          end else begin
+            state <= IDLE;
+            link_valid <= 1'b0;
+          end
         end
         default: begin
           if (close) begin

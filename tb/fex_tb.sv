@@ -651,8 +651,8 @@ module fex_tb;
         frame_state = 1;
       end
       1: begin
-        if (frame_records == 16 || (word[31:24] == 8'h3c && word[23:21] == 3'b000 && int'(word[20:16]) == frame_records)) begin
-          if (word[31:24] !== 8'h3c || word[23:21] !== 3'b000 || int'(word[20:16]) != frame_records)
+        if (frame_records == 16 || (word[31:24] == 8'hfc && word[23:21] == 3'b000 && int'(word[20:16]) == frame_records)) begin
+          if (word[31:24] !== 8'hfc || word[23:21] !== 3'b000 || int'(word[20:16]) != frame_records)
             fail($sformatf("expected a trailer after 16 records, got %08h", word));
           if (word[15:0] !== frame_crc)
             fail($sformatf("frame %0d CRC %04h, expected %04h", frames, word[15:0], frame_crc));
