@@ -30,8 +30,9 @@ for cell in layout.each_cell():
 # cells from their own streams; the partition's copies of library cells replace those already read
 reading = pya.LoadLayoutOptions()
 reading.cell_conflict_resolution = pya.LoadLayoutOptions.OverwriteCell
-if os.path.exists(part_stream):
-    streams.append(part_stream)
+if not os.path.exists(part_stream):
+    sys.exit(f"error: the partition's stream {part_stream} is missing")
+streams.append(part_stream)
 for stream in streams:
     print(f"reading {stream}")
     layout.read(stream, reading)
@@ -48,7 +49,7 @@ report = open(f"{build}/7_gds.rpt", "w")
 report.write(f"cells {result.cells()}\n")
 report.write(f"empty_cells {len(empty)} {' '.join(sorted(empty))}\n")
 report.write(f"orphan_cells {len(orphans)}\n")
-report.write(f"partition_layout {'merged' if os.path.exists(part_stream) else 'missing'}\n")
+report.write("partition_layout merged\n")
 report.close()
 if orphans or [name for name in empty if name != part]:
     print(f"error: empty cells {empty}, orphan cells {orphans}")

@@ -96,7 +96,7 @@ TOP_ROUTE_SETTINGS = TOP_CLOCK_LAYERS=$(TOP_CLOCK_LAYERS) TOP_GRT_ADJUST='$(TOP_
   TOP_ROUTE_CUTS='$(TOP_ROUTE_CUTS)' TOP_DIODE=$(TOP_DIODE) TOP_FILL_CELLS='$(TOP_FILL_CELLS)' \
   TOP_ANTENNA_ROUNDS=$(TOP_ANTENNA_ROUNDS)
 
-# stream: the kit's cells and SRAMs, and the partition's own stream once it exists
+# stream: the kit's cells and SRAMs, and the partition's own stream, named like its views
 KLAYOUT ?= klayout
 TOP_PART_GDS ?= $(BUILD)/$(TOP_PART_MASTER)/./final.gds
 TOP_GDS_FILES := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(foreach m,$(TOP_MACROS),$(SRAM_DIR)/gds/$(m).gds)
@@ -239,7 +239,7 @@ $(eval $(call stamp,$(TOP_DIR)/8_eco.md5,$(TOP_DIR)/6_route.odb $(TOP_SDC) $(TOP
 $(TOP_DIR)/final.gds: $(TOP_DIR)/7_gds.md5
 	$(call run,$(TOP_DIR)/logs/7_gds.log,$(TOP_ENV) $(TOP_GDS_SETTINGS) $(TOP_TASKSET) $(KLAYOUT) -b -r flow/top/gds.py)
 $(eval $(call stamp,$(TOP_DIR)/7_gds.md5,$(TOP_DIR)/final.odb flow/top/gds.py $(TOP_GDS_FILES) \
-  $(wildcard $(TOP_PART_GDS)),$(TOP_ENV) $(TOP_GDS_SETTINGS)))
+  $(TOP_PART_GDS),$(TOP_ENV) $(TOP_GDS_SETTINGS)))
 
 clean-top:
 	rm -rf $(TOP_DIR)
