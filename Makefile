@@ -165,7 +165,7 @@ $(eval $(call stamp,$(PART_DIR)/8_views.md5,$(PART_DIR)/final.odb $(PART_SDC) fl
 SIGNOFF ?= signoff
 CI_GROUPS ?= lock,design,bench,coverage,mutants
 
-ci: ci-model ci-resume ci-saturation ci-partition ci-bench ci-part ci-early
+ci: ci-model ci-resume ci-saturation ci-partition ci-framing ci-bench ci-part ci-early
 
 ci-model:
 	$(PYTHON) model/test_fex_model.py
@@ -177,7 +177,7 @@ ci-resume:
 
 ci-bench:
 	$(SIGNOFF) run signoff/fex_top.toml --only $(CI_GROUPS) --out $(BUILD)/signoff/ci_fex_top
-	$(SIGNOFF) run signoff/fex_part.toml --only lock,design,bench --out $(BUILD)/signoff/ci_fex_part
+	$(SIGNOFF) run signoff/fex_part.toml --only $(CI_GROUPS) --out $(BUILD)/signoff/ci_fex_part
 
 ci-early: ci-part $(BUILD)/fex_top/1_synth.v
 	$(SIGNOFF) run signoff/fex_part.toml --early $(PART_DIR)/4_2_scan.odb --out $(BUILD)/signoff/early_fex_part
@@ -202,3 +202,4 @@ clean-part:
 -include flow/derive.mk
 -include flow/area.mk
 -include tests/partition/partition.mk
+-include tests/framing/framing.mk

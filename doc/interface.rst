@@ -223,7 +223,7 @@ Words are sent in frames:
    * - trailer
      - ``{8'hFC, 3'b000, count[4:0], crc[15:0]}``; ``count`` is the number of records in the frame, 0 to 16
 
-A frame holds 0 to 16 records. The CRC is CRC-16 with polynomial 0x1021, initial value 0xFFFF, no reflection and no final XOR, computed over the header and every record word of the frame in order, each word taken most significant bit first. The trailer is not included. No record word begins with the byte 8'hFC, because its top five bits would be channel 31, so a word after a complete record is a trailer exactly when it begins with that byte.
+A frame holds 0 to 16 records. The CRC is CRC-16 with polynomial 0x1021, initial value 0xFFFF, no reflection and no final XOR, computed over the header and every record word of the frame in order, each word taken most significant bit first. The trailer is not included. No record's first word begins with the byte 8'hFC, because its top five bits would be channel 31, so a word that follows the header or a record's second word is the trailer exactly when it begins with that byte.
 
 A frame is opened (its header sent) when a record is available. A record whose first word has been taken is always completed before a trailer. It is closed (its trailer sent) after its 16th record; or, when no further record has become available, at the 32nd link edge after the one that took its last record word, which launches the trailer; or when the output FIFO is flushed by a core reset, even where the link stalls until the flush exchange has ended. A frame with no record is sent only in the last case, if the flush comes between the header and the first record. When a record is available as the trailer is taken, the next frame's header is presented in the next link cycle, so a full frame takes 34 link cycles. While no record is available, between frames or inside a frame, ``link_valid`` is low.
 

@@ -34,6 +34,13 @@ patch = "tests/cases/faults/merge_step_held.patch"
 command = "sh tests/saturation/run.sh build/tests/saturation_merge_step_held rtl"
 says = "FAIL saturation counters"
 
+# link framing at the top's ports: full frames behind a backlog, frames open at a core reset with
+# the link ready or stalled past it, and the trailer marker against first words that begin with 3C
+[[extra_bench]]
+top = "framing_tb"
+files = ["tests/framing/framing_tb.sv"]
+plusargs = ["+test=throughput", "+test=flush", "+test=marker"]
+
 # release 2.0 area goals (Specification, Release 2.0 area budget): cell area 2 % below release 1.1
 # with the spare cells, and the die of the outline derived from the floorplan's cell area
 [[goal]]
