@@ -13,6 +13,7 @@ set pitch [expr {round($::env(TOP_CLOCK_PITCH) * $dbu)}]
 set trunk_cell [$db findMaster $::env(TOP_CLOCK_BUFFER)]
 set tap_cell [$db findMaster $::env(TOP_CLOCK_TAP_BUFFER)]
 set delay_cell [$db findMaster $::env(TOP_CLOCK_DELAY_BUFFER)]
+set diode_cell [$db findMaster $::env(TOP_CLOCK_DIODE)]
 
 proc centre {object} {
   set box [$object getBBox]
@@ -406,6 +407,54 @@ foreach net $tree_nets {
   lappend cts_nets [$net getName]
 }
 clock_tree_synthesis -clk_nets $cts_nets {*}$::env(TOP_CTS_ARGS)
+
+# The tree builder can give a net more loads than the kit's fanout of 8 (16 level-4 buffers on the
+# ctl_clk root), so such a net's loads are split in halves by place until each group fits, and each
+# group gets a buffer of its own at its centre.
+proc load_groups {iterms limit} {
+  if {[llength $iterms] <= $limit} {
+    return [list $iterms]
+  }
+  set xs [lmap iterm $iterms { lindex [centre $iterm] 0 }]
+  set ys [lmap iterm $iterms { lindex [centre $iterm] 1 }]
+  set spread_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set spread_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set axis [expr {$spread_x >= $spread_y ? 0 : 1}]
+  set sorted [lsort -command [list apply {{axis a b} {
+    expr {[lindex [centre $a] $axis] - [lindex [centre $b] $axis]}
+  }} $axis] $iterms]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [load_groups [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+    [load_groups [lrange $sorted $half end] $limit]]
+}
+
+set fanout_limit 8
+foreach net [$block getNets] {
+  if {![string match clknet_* [$net getName]]} {
+    continue
+  }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] <= $fanout_limit} {
+    continue
+  }
+  set groups [load_groups $loads $fanout_limit]
+  if {[llength $groups] > $fanout_limit} {
+    error "clock net [$net getName]: [llength $loads] loads need more than one level of split buffers"
+  }
+  set index 0
+  foreach group $groups {
+    set output [clock_net [$net getName]_split$index]
+    clock_buffer clkbuf_split_[$net getName]_$index $trunk_cell [sink_centre $group] $net $output
+    move_loads $group $output
+    incr index
+  }
+  puts "clock net [$net getName]: [llength $loads] loads split over $index buffers"
+}
 global_connect
 detailed_placement
 set_propagated_clock [all_clocks]
@@ -472,6 +521,15 @@ proc pad_branch {name count} {
       [expr {round($y0 + ($y1 - $y0) * $along / $distance)}]]
     set output [clock_net clk_${name}_delay[expr {$done + $i}]]
     clock_buffer clkbuf_${name}_delay[expr {$done + $i}] $::delay_cell [clear_point $point] $input $output
+    # The first delay buffer ends the branch's long wire from its driver, on the trunk layers held
+    # through the antenna repairs, and its small gate broke the Metal4 ratio on the hub net.
+    if {$done == 0 && $i == 1} {
+      set diode [odb::dbInst_create $::block $::diode_cell clkdiode_${name}]
+      lassign [clear_point $point] x y
+      $diode setLocation $x $y
+      $diode setPlacementStatus PLACED
+      [$diode findITerm A] connect $input
+    }
     set input $output
   }
   $input_pin disconnect
