@@ -15,6 +15,7 @@ parser = argparse.ArgumentParser()
 parser.add_argument("--odb", required=True)
 parser.add_argument("--design", required=True)
 parser.add_argument("--out", required=True)
+parser.add_argument("--spare-prefix", default="spare", help="name prefix of the spare islands' cells")
 parser.add_argument("--block", action="append", default=[], help="MASTER=TABLE, the chains table of a hardened block")
 options = parser.parse_args()
 
@@ -176,10 +177,14 @@ for port in scan_ins:
     summary.append((index, port.getName(), scan_out, ",".join(sorted(enables)) or "-", own, in_blocks,
                     own + in_blocks, inversions))
 
-flops = sum(1 for inst in block.getInsts() if is_scan_flop(inst.getMaster()))
+# the spare islands' flops stay off the chains until an ECO uses them
+flops = [inst.getName() for inst in block.getInsts() if is_scan_flop(inst.getMaster())]
+spares = [name for name in flops if name.startswith(f"{options.spare_prefix}_")]
 chained = sum(row[4] for row in summary)
-if chained != flops:
-    fail(f"{chained} scan flops on the chains, {flops} in the layout")
+if chained != len(flops) - len(spares):
+    fail(f"{chained} scan flops on the chains, {len(flops) - len(spares)} in the layout besides "
+         f"{len(spares)} spare flops")
+print(f"spare flops off the chains: {len(spares)}")
 
 
 def write(path, header, rows):
