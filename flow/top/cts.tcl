@@ -13,7 +13,6 @@ set pitch [expr {round($::env(TOP_CLOCK_PITCH) * $dbu)}]
 set trunk_cell [$db findMaster $::env(TOP_CLOCK_BUFFER)]
 set tap_cell [$db findMaster $::env(TOP_CLOCK_TAP_BUFFER)]
 set delay_cell [$db findMaster $::env(TOP_CLOCK_DELAY_BUFFER)]
-set diode_cell [$db findMaster $::env(TOP_CLOCK_DIODE)]
 
 proc centre {object} {
   set box [$object getBBox]
@@ -520,16 +519,11 @@ proc pad_branch {name count} {
     set point [list [expr {round($x0 + ($x1 - $x0) * $along / $distance)}] \
       [expr {round($y0 + ($y1 - $y0) * $along / $distance)}]]
     set output [clock_net clk_${name}_delay[expr {$done + $i}]]
-    clock_buffer clkbuf_${name}_delay[expr {$done + $i}] $::delay_cell [clear_point $point] $input $output
-    # The first delay buffer ends the branch's long wire from its driver, on the trunk layers held
-    # through the antenna repairs, and its small gate broke the Metal4 ratio on the hub net.
-    if {$done == 0 && $i == 1} {
-      set diode [odb::dbInst_create $::block $::diode_cell clkdiode_${name}]
-      lassign [clear_point $point] x y
-      $diode setLocation $x $y
-      $diode setPlacementStatus PLACED
-      [$diode findITerm A] connect $input
-    }
+    # The first delay buffer ends the branch's long wire from its driver, on trunk layers that the
+    # antenna repairs hold, so it is a trunk buffer: sg13g2_buf_2's gate broke the Metal4 ratio there
+    # (463 against 200), and a diode beside it was joined to the net above Metal4.
+    set master [expr {$done == 0 && $i == 1 ? $::trunk_cell : $::delay_cell}]
+    clock_buffer clkbuf_${name}_delay[expr {$done + $i}] $master [clear_point $point] $input $output
     set input $output
   }
   $input_pin disconnect
