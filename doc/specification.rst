@@ -435,7 +435,7 @@ The variants reproduce the findings that the rules above answer: a safe delay on
 RTL freeze
 ----------
 
-The RTL was frozen after the first full pass of both levels to GDS and sign-off, with ``HISTORY`` at 12. Since then an RTL change needs a reason from a report, a review or a failing test. Release 1.1 was made as an ECO on the frozen design's database, with sign-off configurations of its own. Release 2.0 is built from ``rtl/`` by the full flow, and the ECO stages stay in ``flow/eco.mk`` for a later change. The last change before the freeze guarded the packer's and the derandomizer's assertions by the reset, because gate-level simulation of the top started some partitions in a random state in which they fired before reset had acted. The synthesized netlist did not change.
+The RTL was frozen after the first full pass of both levels to GDS and sign-off, with ``HISTORY`` at 12. Since then an RTL change needs a reason from a report, a review or a failing test. Release 1.1 was made as an ECO on the frozen design's database, with sign-off configurations of its own. Release 2.0 is built from ``rtl/`` by the full flow, and the ECO stages stay in ``flow/eco.mk`` for a later change. In 2.0 the framer was changed after port-level tests failed on it: the trailer's marker, the header that follows a taken trailer, and a flush kept until the open frame's trailer is loaded (Interface, Link). The last change before the freeze guarded the packer's and the derandomizer's assertions by the reset, because gate-level simulation of the top started some partitions in a random state in which they fired before reset had acted. The synthesized netlist did not change.
 
 Release 1.1 ECO
 ---------------
