@@ -515,11 +515,12 @@ if {$netlist eq "physical"} {
 }
 puts "$design at $corner: $source linked ($leaves instances, no physical-only cell)"
 
-# scan flops against the chains table
+# scan flops against the chains table, the spare islands' flops aside since they stay off the chains
 set flops 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master findMTerm SCD] ne "NULL" && [$master findMTerm SCE] ne "NULL"} {
+  if {[$master findMTerm SCD] ne "NULL" && [$master findMTerm SCE] ne "NULL"
+      && ![string match spare_* [$inst getName]]} {
     incr flops
   }
 }

@@ -176,7 +176,7 @@ The plan was reviewed before design work against the requirements, by working co
      - The top's stamps held the partition views' absolute path, so a build folder served only the checkout that made it.
      - minor
      - The top names the partition's views and stream by a relative path that no rule builds, and the stamp recipes run under ``make -n``, so a dry run compares content and prints only what must be rebuilt.
-     - Two clones of one commit sharing a build folder: ``make -n`` in the second printed no stage, and ``make`` ran none.
+     - Two clones of db2d486 sharing the release build folder: ``make -n THREADS=8 part-final top`` in the second printed no stage and no changed stamp, and ``make`` there ran none.
    * - H4
      - No breakdown of either level's area existed. The 1.1 partition held 3,277 tie cells, one for each tied pin (23,783 um2, 6.7 % of its cell area), and the top 2,890, because every flip-flop of the kit has a reset pin. The block had no spare cells for a metal-only ECO.
      - serious

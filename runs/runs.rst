@@ -438,4 +438,45 @@ Each row is one run of a level's flow or of its sign-off, on 4 threads. Setup WN
      - 336,573, 362,183
      - ``release_2_0.rst``, ``signoff.csv``
 
+   * - release 2.0 with the framing change: partition from an empty build folder on 8 threads (GDS and views in 35 minutes), full sign-off with ``--record``
+     - 3c2df4e
+     - ``fex_part`` SIGNOFF PASS (30 checks), figures equal to the 3a5dbad run's
+     - +0.499
+     - 0
+     - +0.057
+     - 0
+     - 0
+     - 336,573
+     - ``release_2_0.rst``
+   * - top in the same folder, from synthesis with the changed framer (56 minutes), full sign-off
+     - e014e05
+     - ``fex_top`` SIGNOFF FAIL (27 pass): antenna (``clk_hub`` at ``clkbuf_gate_delay1/A``, 449.7) and fanout (``clkbuf_0_ctl_clk/X``, 16); routing and lvs passed
+     - +0.760
+     - 0
+     - +0.026
+     - 0
+     - 0
+     - 363,080
+     - ``release_2_0.rst``
+   * - top from its tree stage: tree nets over 8 loads split, a diode at each padded branch's first delay buffer
+     - 893e696
+     - ``fex_top`` 30 pass; antenna open (the same pin, 463), fanout passed
+     - +0.783
+     - 0
+     - +0.043
+     - 0
+     - 0
+     - 363,220
+     - ``release_2_0.rst``
+   * - top from its tree stage with a trunk buffer first on each padded branch; ``make THREADS=8 signoff SIGNOFF_ARGS=--record`` in a clean clone of db2d486 on that folder
+     - fbe0d06, db2d486
+     - ``fex_part`` SIGNOFF PASS (29); ``fex_top`` SIGNOFF FAIL on routing alone (4 markers of one ``link_clk`` via stack at the notch), 29 pass; own checks pass but the clock routing rule (1.7 um narrow trunk wire) and the spare islands (island 10's tie nets on Metal3)
+     - +0.499, +0.770
+     - 0, 0
+     - +0.057, +0.037
+     - 0
+     - 0, 4 markers
+     - 336,573, 362,953
+     - ``release_2_0.rst``, ``signoff.csv``
+
 ``signoff.csv`` holds the figures of the last recorded sign-off run of each level.

@@ -32,19 +32,19 @@ fex_part_eco,wire_length_um,804159
 fex_top,bench_cycles,12600
 fex_top,bench_hits_lost,0
 fex_top,bench_occupancy_pct,3.57
-fex_top,cell_area_um2,362183
+fex_top,cell_area_um2,362953
 fex_top,core_area_um2,6.342e+06
 fex_top,die_area_um2,6.60116e+06
-fex_top,excepted_endpoints,164
+fex_top,excepted_endpoints,184
 fex_top,exceptions,17
-fex_top,hold_slack_ns,0.032219
+fex_top,hold_slack_ns,0.037186
 fex_top,max_delays_ns,8.333
 fex_top,period_ns,8.333
-fex_top,power_mw,96.8004
-fex_top,setup_slack_ns,0.948546
-fex_top,synth_cells,15920
-fex_top,timed_endpoints,13709
-fex_top,wire_length_um,1.27778e+06
+fex_top,power_mw,97.1227
+fex_top,setup_slack_ns,0.770223
+fex_top,synth_cells,15996
+fex_top,timed_endpoints,13713
+fex_top,wire_length_um,1.27332e+06
 fex_top_eco,bench_cycles,12600
 fex_top_eco,bench_hits_lost,0
 fex_top_eco,bench_occupancy_pct,3.57
