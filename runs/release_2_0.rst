@@ -1,7 +1,7 @@
 Release 2.0 derivative
 ======================
 
-Release 2.0 rebuilds both levels from ``rtl/`` with the saturating counters of 1.1, shared tie cells, smaller scan-enable leaf buffers at the top, spare-cell islands and outlines derived from the new cell area. The budget was written in the specification (Release 2.0 area budget) from the breakdown of the 1.1 databases before any run of the change. The framer was changed for three faults of the link before the top was laid out again (``runs/link_framing.rst``). The figures below come from one build folder on 8 threads that began empty at 3c2df4e. The partition was built there, and its inputs have not changed since. The top was laid out again from its clock-tree stage at fbe0d06, and ``make THREADS=8 signoff SIGNOFF_ARGS=--record`` then ran in a clean clone of db2d486 on that folder. The first release run, a clean clone of 3a5dbad, is described under What failed on the way.
+Release 2.0 rebuilds both levels from ``rtl/`` with the saturating counters of 1.1, shared tie cells, smaller scan-enable leaf buffers at the top, spare-cell islands and outlines derived from the new cell area. The budget was written in the specification (Release 2.0 area budget) from the breakdown of the 1.1 databases before any run of the change. The framer was changed for three faults of the link before the top was laid out again (``runs/link_framing.rst``). The figures below come from one build folder on 8 threads that began empty at 3c2df4e. The partition was built there, and its inputs have not changed since. The top was laid out again from its clock-tree stage at fbe0d06, and ``make THREADS=8 signoff SIGNOFF_ARGS=--record`` then ran in a clean clone of db2d486 on that folder. A clean clone of fbe0d06 with an empty build folder, on 8 threads, built both levels to GDS in 63 minutes, and its final DEFs and netlists are equal to that folder's, and its streams too, record by record, apart from the write dates in their library and structure headers. The first release run, a clean clone of 3a5dbad, is described under What failed on the way.
 
 Breakdown before and after
 --------------------------

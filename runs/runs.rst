@@ -478,5 +478,15 @@ Each row is one run of a level's flow or of its sign-off, on 4 threads. Setup WN
      - 0, 4 markers
      - 336,573, 362,953
      - ``release_2_0.rst``, ``signoff.csv``
+   * - clean clone, empty build folder, ``make THREADS=8 part-final top`` (both GDS in 63 minutes)
+     - fbe0d06
+     - final DEFs and netlists equal to the record's folder, streams equal record by record apart from their dates; not signed off on its own
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``release_2_0.rst``
 
 ``signoff.csv`` holds the figures of the last recorded sign-off run of each level.
