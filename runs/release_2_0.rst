@@ -139,7 +139,7 @@ The build of this record then ran the top three times after the framing change:
      - routing: one via stack of ``link_clk`` 0.12 um from the notch's obstruction on Via2, Via3, Metal2 and Metal4 at (1791.84, 1419.82) um
      - not fixed; see below
 
-The routing and LVS failures of 3a5dbad did not come back in the first two runs, and the antenna rounds after the give-way pass left no violation in the third. The four ``link_clk`` markers did come back in the third. The link clock's port is a Metal2 pin on the notch's lower edge (x 1791.74 to 1791.94 um, y 1419.22 to 1419.94 um), and the notch carries an obstruction on every layer from that edge. The clock reroute's pass that routes a stuck tree net alone (``link_clk``, stuck against ``clk_link_test_3`` at the link mux) lands the net's via stack at the pin's top end, and its router reports no marker there, while sign-off's routing check measures the via against the obstruction. The routing rule's own check (``make check-clock-rule``) also fails in this run: 1.7 um of ``clk_u_part3_4`` stays below double width at a router taper, where the reroute widens tapers between passes and leaves one. The spare-island check (``make check-spares``) fails on the top's island 10: its tie nets' Metal1 and Metal2 route in the spare pass shorted VSS, which the give-way pass holds, so the island kept its earlier wires with 18.7 um on Metal3, as the spare pass is written to do.
+The routing and LVS failures of 3a5dbad did not come back in the first two runs, and the antenna rounds after the give-way pass left no violation in the third. The four ``link_clk`` markers did come back in the third. The link clock's port is a Metal2 pin on the notch's lower edge (x 1791.74 to 1791.94 um, y 1419.22 to 1419.94 um), and the notch carries an obstruction on every layer from that edge. The clock reroute's pass that routes a stuck tree net alone (``link_clk``, stuck against ``clk_link_test_3`` at the link mux) lands the net's via stack at the pin's top end, and its router reports no marker there, while sign-off's routing check measures the via against the obstruction. A trial run from the top's last stage with an obstruction band 0.2 um deep over the pin's end on Via1 to Metal5, added before the clock reroute, made it worse and was not kept: the stuck pass then rerouted ``clk_link_test_3`` instead, ``link_clk`` kept a stack through the band, and sign-off's routing check found 9 markers there, a Metal4 short with the band among them. The router seems to take the stack to a boundary pin regardless of obstructions beside it, so the fix will have to move the pin's end or the stack. The routing rule's own check (``make check-clock-rule``) also fails in this run: 1.7 um of ``clk_u_part3_4`` stays below double width at a router taper, where the reroute widens tapers between passes and leaves one. The spare-island check (``make check-spares``) fails on the top's island 10: its tie nets' Metal1 and Metal2 route in the spare pass shorted VSS, which the give-way pass holds, so the island kept its earlier wires with 18.7 um on Metal3, as the spare pass is written to do.
 
 The partition's hand-off first stopped with ``error: 3027 scan flops on the chains, 3057 in the layout``, because its 30 spare flops stay off the chains. The hand-off's scan table now counts them apart, and so does ``make check-handoff``, which then failed on 3027 against 3057 and 3073 against 3153 until its count left the islands' flops aside. ``make THREADS=8 handoff`` then passed on this record's databases, every port budget within 1 ps of sign-off's slack.
 
