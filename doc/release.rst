@@ -50,7 +50,7 @@ From release 2.0 the saturating counters and the top's crossing exceptions of 1.
 Release 2.0
 -----------
 
-Release 2.0 is not yet declared: its first release run signed off the partition, and the top failed four checks, which ``signoff/pending`` lists (``runs/release_2_0.rst``). It is a full-layer derivative of release 1.1 with the same function, ports, memories, clocks, modes and targets. The saturating counters and the top's crossing exceptions of 1.1 are in ``rtl/`` and ``flow/fex_top.func.sdc``, and both levels are built from them by the full flow. Tie cells are shared, the top's scan-enable leaf buffers are smaller, spare-cell islands are placed at both levels, and each level's outline is derived from its new cell area (Specification, Release 2.0 area budget, Floorplan, and Tie cells and spare cells). The partition's outline shrinks from 1237 x 800 um to 1189.44 x 800 um, so its abstract, timing models and pin positions differ from release 1.1, and the top's outline shrinks from 2694 x 2540 um to 2598.88 x 2540 um with every pin east of the west column moving with it.
+Release 2.0 is not yet declared: the partition is signed off, and the top fails sign-off's routing check on one via stack of ``link_clk`` at the notch's edge, which ``signoff/pending`` lists (``runs/release_2_0.rst``). It is a full-layer derivative of release 1.1 with the same function, ports, memories, clocks, modes and targets. The saturating counters and the top's crossing exceptions of 1.1 are in ``rtl/`` and ``flow/fex_top.func.sdc``, and both levels are built from them by the full flow. Tie cells are shared, the top's scan-enable leaf buffers are smaller, spare-cell islands are placed at both levels, and each level's outline is derived from its new cell area (Specification, Release 2.0 area budget, Floorplan, and Tie cells and spare cells). The partition's outline shrinks from 1237 x 800 um to 1189.44 x 800 um, so its abstract, timing models and pin positions differ from release 1.1, and the top's outline shrinks from 2694 x 2540 um to 2598.88 x 2540 um with every pin east of the west column moving with it.
 
 The link differs from 1.1 in three ways that a receiver sees (Interface, Link). The trailer is ``{8'hFC, 3'b000, count, crc}`` in place of ``{8'h3C, ...}``, and no record's first word can begin with 8'hFC, so a receiver takes a trailer by that byte alone. The next frame's header follows a taken trailer in the next link cycle when a record waits, so a full frame takes 34 link cycles and the link carries 37.6 M records/s under backlog. A frame open at a core reset is closed with its trailer within 16 link cycles of the assertion, not counting cycles in which a presented word waits for ``link_ready``, even where the link stalls past the flush, and records from after the reset start a new frame.
 
