@@ -148,4 +148,4 @@ In a second clone of 3a5dbad on that run's build folder, ``make -n`` printed the
 What was not run
 ----------------
 
-The top still fails ``routing``, so ``signoff run --release`` was run on the partition alone (SIGNOFF PASS, 31 checks, in the project checkout on this record's folder), and release 2.0 is not declared.
+The top still fails ``routing``, so ``signoff run --release`` was run on the partition alone (SIGNOFF PASS, 31 checks, in the project checkout on this record's folder), and release 2.0 is not declared. With the routing row in ``signoff/pending``, the top's full sign-off in the project checkout on this record's folder gives ``SIGNOFF OPEN fex_top (not signed off): 31 passed; open: routing``.
